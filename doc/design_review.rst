@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, against the requirements, before
+design work. Each finding was worked through with a concrete failing case
+and the plan was changed as given below. The last column names the test or
+run that covers the finding; ``bench`` runs are the sign-off testbench runs
+(``+test=NAME``), ``unit`` tests live under ``tests/unit/`` and the latency
+bench is ``tb/latency_tb.sv``. Whether a covering run passes today is kept
+in ``tb/pending`` and ``signoff/pending``, not here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - An FMA writes r3 at cycle 0 and a dependent FADD issues at cycle 1. With a scoreboard that covered only D to W, the FADD is still in a broadcast station when checked and reads r3 five cycles early.
+     - serious
+     - The scoreboard is a shadow pipeline from the issue register to W, with the station count as one shared parameter. A dependent op issues 6 cycles after its producer.
+     - bench ``hazards`` (dependent ops at distances 1 to 7, against the model); unit ``issue``
+   * - DR-02
+     - A shift writes the neighbor register in W while the next op reads it in M, so every lane reads the old value.
+     - serious
+     - The neighbor register is read and written only in M, so no interlock is needed.
+     - bench ``neighbor`` (shift then read at once, repeated shifts over all 16 lanes and both chain ends)
+   * - DR-03
+     - A bank swap written over AHB lands at an op chosen by the clk/hclk phase, so a repeated FMA can finish on the other bank.
+     - serious
+     - Every op carries its bank bit and every descriptor names its bank. RELEASE in the op stream hands a bank to I/O after every earlier op passes M, and a transfer with ``ret`` hands it back. Memory ops on a released bank wait at issue.
+     - bench ``banks`` and ``workload`` (alternating phases), run again at another ``hclk`` phase
+   * - DR-04
+     - A swap that waits for the I/O channel to go idle and then a NoC round trip leaves about 36 idle cycles per 1,024 beats (0.97 beats and 15.5 FMAs a cycle).
+     - serious
+     - The next transfer issues its addresses before its bank is released, and its R beats wait on ``axi_rready``. The remaining handover cost is stated in the specification.
+     - bench ``workload``: ``fma_per_cycle``, ``beats_per_cycle`` and ``handover_cycles``
+   * - DR-05
+     - Doorbells D1, D2, a swap, D3: the swap overtakes D2 or deadlocks with it.
+     - serious
+     - There is no swap entity. Transfers run in AHB write order, each waiting at the queue head for its bank, and ops on a released bank wait for its return. STATUS shows what waits.
+     - bench ``banks`` (two queued transfers on alternating banks, a late RELEASE)
+   * - DR-06
+     - A core reset with eight read bursts outstanding leaves 115 beats owed on ID 0, and the next gather takes them as its own. A reset inside a write burst leaves W and AW misaligned.
+     - serious
+     - A core reset first drains the AXI master (no new address, VALID held, open write bursts finished with WSTRB = 0, R and B dropped until nothing is outstanding), and the core reset is stretched by the drain.
+     - bench ``reset_core`` (mid-gather and mid-scatter, then a transfer right after release); unit ``io``
+   * - DR-07
+     - A core reset right after a doorbell: a one-cycle acknowledge is caught half the time, so a descriptor is lost after OKAY or run twice. A fabric-only reset clears one toggle and makes a phantom request.
+     - serious
+     - Each reset is synchronized into the other domain, both handshake halves clear while either reset is asserted, a domain leaves reset only after the other side has seen it, and the doorbell is not posted (ERROR while the core is in reset).
+     - bench ``reset_core`` and ``reset_fabric`` at several phases; unit ``ctrl``
+   * - DR-08
+     - Accesses in the first three ``hclk`` cycles after ``hresetn`` rises are dropped while HREADYOUT completes them OKAY.
+     - serious
+     - The AHB slave takes ``hresetn`` directly as its synchronous reset, timed as an AHB input.
+     - bench ``reset_fabric`` (write and read in the first cycle after release); unit ``ctrl``
+   * - DR-09
+     - Four SRAMs along the 76 um north edge need 86 um rotated, and unrotated leave 4.6 um per lane for 276 pins and their hold buffers.
+     - serious
+     - Each lane's two SRAMs are stacked in one column at the west or east edge, pin edge facing the lane's logic, with an 8 um channel.
+     - ``lane_pair`` floorplan and placement; ``scripts/check_floorplan.tcl`` (macro orientation, keep-outs)
+   * - DR-10
+     - The top row's SRAMs form a strip of about 6.6 W/mm2 along the die edge. With 50 um bumps the top's drop is 2.3 to 4.8%, above a 2.0% share.
+     - serious
+     - The 3% is split 0.6% partition and 2.4% top, each rail on its own 50 um bump grid with rows of bumps over the SRAM columns, and sign-off is fed at the bump footprints.
+     - sign-off ``ir`` at both levels with the bump map as the top's sources
+   * - DR-11
+     - WHERE (lane >= 8), then RIMIN over values equal to the identity 0x7FFFFFFF: all inputs tie and inactive lane 0 is reported.
+     - moderate
+     - An active bit climbs the tree with each value, and an inactive input loses every compare, ties included.
+     - bench ``reduce`` (ties, identity values, NaN, -0 and +0, no active lane)
+   * - DR-12
+     - The plan said both that inactive lanes write no neighbor register and that shifts run in every lane.
+     - moderate
+     - Every write of the neighbor register ignores the predicate.
+     - bench ``predication`` and ``neighbor`` (shifts under WHERE)
+   * - DR-13
+     - Eight outstanding bursts of a 4-beat row with a 40-cycle round trip give 0.8 beats a cycle.
+     - moderate
+     - Up to 16 bursts and 128 beats are outstanding, which gives full rate for rows of 8 beats or more up to a 100-cycle round trip. The specification gives the rate of shorter rows.
+     - unit ``io`` (short and long rows at 100 cycles of latency); bench ``banks``
+   * - DR-14
+     - Without a queue bypass the broadcast takes 6 cycles and leaves no spare for a layout station.
+     - moderate
+     - An op reaching an empty queue goes from the input register straight to the issue register, so 5 cycles are planned.
+     - latency bench at RTL and on the final netlists
+   * - DR-15
+     - Busy and error cross through separate synchronizers, so a read between them shows "done, no error" after a failed scatter.
+     - moderate
+     - Status crosses as one held word qualified by the acknowledge toggle, and a STATUS read returns a word taken after the read began.
+     - bench ``axi_error`` (STATUS polled from the first cycle)
+   * - DR-16
+     - Both latency bounds start or end on internal registers, which the sign-off bench may not reach.
+     - moderate
+     - The latency bench measures both through kept register names at RTL and on the final netlists. The sign-off bench checks only the port-level total.
+     - latency bench; every bench run prints ``op_to_result_cycles``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-17
+     - At power-up the AXI master's outstanding counters hold random values, so the drain waits for R beats that never come and the core stays in reset. A chip reset in mid-burst does the same, because the NoC forgets its transactions.
+     - serious
+     - A new input ``axi_aresetn``, asserted at power-up and with every NoC reset, clears the master at once without a drain and holds the core in reset. The drain stays for ``rst_n`` alone.
+     - bench ``reset_axi``; every gate-level run starts from random state with ``axi_aresetn`` asserted
+   * - DR-18
+     - Bank 0 released, D1 scatters rows 0 to 15 and D2 gathers into the same rows. With WREADY held low, D2's R beats overwrite rows that D1 has not read yet.
+     - serious
+     - A transfer's data moves only once every earlier transfer has finished its accesses to the same bank. Addresses may still go out early.
+     - unit ``io`` (scatter then gather on one bank with W back-pressure); bench ``banks``
+   * - DR-19
+     - The controller fills the descriptor queue and then rings a doorbell for a fourth transfer while the first waits for a RELEASE that the same controller must send. HREADYOUT stays low for good.
+     - serious
+     - A doorbell to a full queue is answered ERROR at once, and STATUS shows the free entries.
+     - bench ``banks`` (refused doorbell on a full queue)
+   * - DR-20
+     - D1 scatters to 0x1000 and D2 then gathers from 0x1000. AXI orders no read against a write, so D2 can read the old data.
+     - moderate
+     - Memory order between transfers is free, and the specification says so. A descriptor with the ``ordered`` flag issues its first address only after every earlier transfer has all its responses.
+     - bench ``banks`` (an ordered gather of a scattered block); unit ``io``
+   * - DR-21
+     - RELEASE 0, register ops, RELEASE 0, a load from bank 0, with two ``ret`` transfers queued on bank 0. The second RELEASE issues while I/O still owns the bank and is lost, so the load reads D1's data and D2 waits for good.
+     - serious
+     - A RELEASE waits at issue until compute owns its bank.
+     - bench ``banks``; unit ``issue``
+   * - DR-22
+     - A fabric reset lands while the core copies a descriptor that the crossing holds, so the core can take a mix of old and cleared bits.
+     - serious
+     - The command crosses from holding registers that have no reset and are loaded only while both handshake halves are idle. ``hresetn`` clears only the registers that software sees.
+     - bench ``reset_fabric``; unit ``ctrl`` (reset at several phases around a doorbell)
