@@ -315,7 +315,8 @@ Predication
 ~~~~~~~~~~~
 
 Every lane holds an enable bit and an 8-entry enable stack. After reset
-the enable is 1 and the stack is empty. An inactive lane (enable 0) writes
+the enable is 1 and the stack is empty. Registers, neighbor registers and
+bank contents are undefined after reset. An inactive lane (enable 0) writes
 no register and no memory, and its reduction input is marked inactive.
 Shifts, NBLOAD and the three predication operations act in every lane.
 Each operation sees exactly the enables left by the operations before it.
@@ -337,6 +338,11 @@ lane, ``res_none`` is 1, ``res_lane`` is 0 and ``res_data`` is the
 identity: 0 for RADD and ROR, 0x7FFFFFFF for RIMIN, 0x80000000 for RIMAX
 and 0x7FC00000 for RFMIN and RFMAX.
 
+An RFMIN or RFMAX whose result is a NaN (every active value is a NaN)
+returns the canonical NaN 0x7FC00000 and the lowest active lane. A
+reduction with ``repeat`` gives one result for each instance. MOV copies a
+NaN's bits unchanged.
+
 Local memory and banks
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -350,7 +356,10 @@ RELEASE hands its bank to the I/O channel once every earlier operation has
 passed the memory stage. A RELEASE waits at issue while its bank is not
 owned by compute. A memory operation (memory operand or STORE) on a
 released bank waits at issue until the bank returns. Operations on the
-other bank and register-only operations go on. Operations ahead of a
+other bank and register-only operations go on, but only behind the waiting
+operation, because the queue never reorders. Any operation with ``asel`` = 2
+counts as a memory operation here, whatever its opcode. ``wait_bank`` in
+STATUS is also set while a RELEASE waits for its bank. Operations ahead of a
 RELEASE see the bank's old contents and operations after it see the
 transfer's result, whatever the timing of the op link against AHB.
 
@@ -569,7 +578,10 @@ both halves of the handshake are idle.
 
 A doorbell is answered ERROR, and nothing is queued, when the core is in
 reset, when the descriptor queue is full (``desc_free`` = 0), or when the
-descriptor is bad. A bad descriptor also sets ``err_desc``. A descriptor
+descriptor is bad. Only a bad descriptor sets ``err_desc``. A transfer
+keeps its queue entry until it has finished, so a transfer that waits for
+its RELEASE holds an entry: with one transfer waiting and one queued behind
+it, a third doorbell is refused. A descriptor
 is bad when ``base`` or ``stride`` is not 16-byte aligned, ``row_beats``
 or ``row_count`` is 0, ``row_beats`` is over 1024, or
 ``first_row * 8 + row_beats * row_count`` is over 1024.
