@@ -544,7 +544,7 @@ reset to 0.
      - bank 1 is owned by the I/O channel
    * - 6
      - ``wait_release``
-     - the transfer at the head of the queue waits for its bank's RELEASE
+     - the oldest transfer that still has bank accesses to make waits for its bank's RELEASE
    * - 7
      - ``wait_bank``
      - an operation waits at issue for a bank to return
