@@ -518,8 +518,10 @@ Registers
      - R, W1C
      - the status word below; writing ones clears those sticky bits
 
-Unlisted offsets read as 0 and ignore writes. The descriptor registers
-reset to 0.
+The slave decodes ``ahb_haddr[7:2]``. Unlisted offsets, and a read of
+DOORBELL, read as 0 and ignore writes. A transfer with ``ahb_hsize`` other
+than 2 gets ERROR at every offset. The descriptor registers reset to 0, and
+their unlisted bits read as 0.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -588,7 +590,17 @@ or ``row_count`` is 0, ``row_beats`` is over 1024, or
 
 A STATUS read returns a status word that the core took after the read
 began. While the core is in reset, a STATUS read returns only
-``core_reset`` = 1 without crossing, and a STATUS write is ignored.
+``core_reset`` = 1 without crossing, and a STATUS write is ignored. Both
+answer after one wait state. A sticky bit whose event comes in the cycle
+of its clear stays set. A bad descriptor sets ``err_desc`` even when the
+queue is also full.
+
+A doorbell that meets a core reset is answered ERROR unless the core's
+answer reached the slave first. The core may then have queued the
+descriptor just before the reset, and the reset removes it after the
+drain; read bursts that it had already issued are drained like any other.
+So an ERROR to a doorbell during a core reset means that the transfer did
+not complete, not that it never started.
 
 Resets of one domain alone
 --------------------------
