@@ -748,9 +748,10 @@ register (cycle 0).
 A dependent operation issues at cycle 6 or later and reads in R at cycle
 11, when its producer is in W, so the register file is write-first.
 
-The reduction tree starts at the lane reduction registers (cycle 6), then
-takes the partition node register (7), three tree levels in the top (8 to
-10) and the result register (11), so ``res_valid`` rises 5 cycles after the
-lane registers. The op input register captures an operation in cycle -1
+The lane reduction register is written at the end of M and holds the
+value from cycle 7. The partition node register (8), three tree levels in
+the top (9 to 11) and the result register (12) follow, so ``res_valid``
+rises 5 cycles after the lane registers. An op sent to an idle array sees
+its result 14 cycles after its handshake on the op link. The op input register captures an operation in cycle -1
 when the queue is empty, so the broadcast latency from the op input
 register to the decode register is 5 cycles.
