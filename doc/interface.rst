@@ -159,7 +159,7 @@ Operation encoding
      - reserved
      - must be zero
 
-``NUM_REGS`` is 16. Register numbers at or above ``NUM_REGS`` wrap modulo
+``NUM_REGS`` is 24. Register numbers at or above ``NUM_REGS`` wrap modulo
 ``NUM_REGS``. Operand ``b`` is register ``rb`` and operand ``c`` is register
 ``rc``. ``asel`` values 5 to 7 read as 0 (register).
 

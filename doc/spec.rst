@@ -110,7 +110,10 @@ The FMA is IEEE 754 binary32 with one rounding. FADD and FMUL are FMAs with
 ``b`` = 1.0 or ``c`` = -0.0, so the lane has one adder path. The register
 file is ``NUM_REGS`` x 32 flip-flops with three read ports and one write
 port, and a clock gate on each register. ``NUM_REGS`` moves the partition's
-size most (16 planned, 8 to 24 accepted).
+size most (16 planned, 8 to 24 accepted). The first synthesis gave 18,399
+cells a partition with 16 registers and 19,569 with 24, so we use 24, the
+accepted depth nearest the planned 26,000 cells (``runs/`` has the
+records).
 
 A dependent operation issues 6 cycles after its producer. The producer
 writes in W at cycle 11 and the consumer reads in R at cycle 11, so the

@@ -208,7 +208,8 @@ class Program:
     # common sequences
 
     def load_registers(self, bank, half_word):
-        self.op(MOV, rd=0, asel=ASEL_MEM, bank=bank, addr=half_word, stride=1, repeat=15, step=STEP_RD)
+        self.op(MOV, rd=0, asel=ASEL_MEM, bank=bank, addr=half_word, stride=1, repeat=sm.NUM_REGS - 1,
+                step=STEP_RD)
 
     def dump_registers(self, bank, row):
         """Rows row to row+15 get {r(i+1), r(i)}."""
@@ -260,12 +261,12 @@ def fp_mix(prog):
 
     def random_op():
         code = rng.choice(FP_OPS + INT_OPS + [NOP, 0x05, 0x3F])
-        fields = {"rd": rng.randrange(16), "ra": rng.randrange(16), "rb": rng.randrange(16),
-                  "rc": rng.randrange(16)}
+        fields = {"rd": rng.randrange(sm.NUM_REGS), "ra": rng.randrange(sm.NUM_REGS),
+                  "rb": rng.randrange(sm.NUM_REGS), "rc": rng.randrange(sm.NUM_REGS)}
         if rng.random() < 0.05:
-            fields["rd"] += 16
+            fields["rd"] = rng.randrange(sm.NUM_REGS, 32)
         if rng.random() < 0.05:
-            fields["ra"] += 16
+            fields["ra"] = rng.randrange(sm.NUM_REGS, 32)
         asel = rng.choices([ASEL_REG, ASEL_SCALAR, ASEL_MEM, ASEL_NEIGHBOR, ASEL_LANE, 5, 7],
                            [40, 20, 20, 8, 6, 3, 3])[0]
         if code in (NOP, 0x05, 0x3F) and asel == ASEL_MEM:
@@ -280,7 +281,7 @@ def fp_mix(prog):
             if asel == ASEL_MEM:
                 fields["stride"] = rng.choice([1, 2, 3, 255, 254, 7])
         prog.op(code, fp_any(rng) if asel == ASEL_SCALAR else rng.getrandbits(32), **fields)
-        return fields["rd"] % 16
+        return fields["rd"] % sm.NUM_REGS
 
     def fma_group(index, registers):
         base = 64 + 3 * index
@@ -354,7 +355,7 @@ def fp_mix(prog):
     prog.scatter(1, 0, 32, 32, stride=0x300)
 
     prog.note("reductions of the final registers")
-    for register in range(16):
+    for register in range(sm.NUM_REGS):
         prog.op(rng.choice(REDUCTIONS), ra=register)
 
 
@@ -1044,8 +1045,9 @@ def workload(prog):
         prog.scatter(bank, 0, 64, 16, stride=0x500, offset=0xE00, ret=ret)
 
     prog.note("prologue: accumulators from the lane index, phase 0 operands into bank 0")
-    prog.op(CVTIF, rd=0, asel=ASEL_LANE, repeat=15, step=STEP_RD)
-    prog.op(FADD, 0x3F800000, rd=0, asel=ASEL_SCALAR, rc=0, repeat=15, step=STEP_RD | STEP_RC)
+    prog.op(CVTIF, rd=0, asel=ASEL_LANE, repeat=sm.NUM_REGS - 1, step=STEP_RD)
+    prog.op(FADD, 0x3F800000, rd=0, asel=ASEL_SCALAR, rc=0, repeat=sm.NUM_REGS - 1,
+            step=STEP_RD | STEP_RC)
     prog.op(RELEASE, bank=0)
     prog.gather_image(inputs(), 0, 0, 128, 8, stride=0xC00)
 

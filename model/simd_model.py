@@ -1,12 +1,26 @@
 """Operation-level model of the simd_array: lanes, issue unit, banks, I/O channel and status."""
 
+import os
+import re
 from collections import deque
 
 import fp32
 
 NUM_LANES = 16
 NUM_PARTS = 8
-NUM_REGS = 16
+
+
+def _package_value(name):
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "simd_pkg.sv")
+    with open(path) as source:
+        match = re.search(r"parameter\s+int\s+%s\s*=\s*(\d+)\s*;" % name, source.read())
+    if match is None:
+        raise RuntimeError("%s not found in rtl/simd_pkg.sv" % name)
+    return int(match.group(1))
+
+
+# the register-file depth is the RTL's sizing parameter
+NUM_REGS = _package_value("NUM_REGS")
 STACK_DEPTH = 8
 BANK_ROWS = 128
 MEM_WORDS = 1 << 16

@@ -269,10 +269,12 @@ def test_issue_and_predication(tally):
     tally.check(lanes.depth == 0 and lanes.sticky & sm.ST_ERR_UNDERFLOW, "underflow")
     tally.check(lanes.enable == [1] * 16, "enable after underflow")
 
-    # rd = 30 wraps to r14, and the steps go on to r15 and r0
+    # rd = 30 wraps modulo NUM_REGS, and the steps go on past the last register to r0
+    wrapped = 30 % sm.NUM_REGS
+    steps = [(wrapped + i) % sm.NUM_REGS for i in range(sm.NUM_REGS - wrapped + 1)]
     system.push_op(op(sm.MOV, rd=5, asel=sm.ASEL_SCALAR), 0x3F800000)
-    system.push_op(op(sm.MOV, rd=30, ra=5, repeat=2, step=sm.STEP_RD), 0)
-    tally.check([lanes.regs[0][r] for r in (14, 15, 0)] == [0x3F800000] * 3, "rd wraps modulo NUM_REGS")
+    system.push_op(op(sm.MOV, rd=30, ra=5, repeat=len(steps) - 1, step=sm.STEP_RD), 0)
+    tally.check([lanes.regs[0][r] for r in steps] == [0x3F800000] * len(steps), "rd wraps modulo NUM_REGS")
 
     # memory operand with negative stride wraps modulo 256
     system.push_op(op(sm.STORE, ra=1, rb=2, addr=0), 0)

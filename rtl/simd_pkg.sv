@@ -3,7 +3,7 @@ package simd_pkg;
   // sizing
   parameter int NUM_LANES = 16;
   parameter int NUM_PARTS = 8;
-  parameter int NUM_REGS = 16;
+  parameter int NUM_REGS = 24;
   parameter int REG_BITS = 5;
   parameter int STATIONS = 2;
   parameter int PART_CHAINS = 8;
