@@ -1,9 +1,8 @@
 // One SIMD lane: register file, enable stack, two memory banks, neighbor register,
 // FMA and compare unit in a fixed pipeline that never stalls (D, R, M, E1 to E4, W).
-// Operands are read in R, the banks are accessed at the end of R, and operand a is
-// chosen in M. The neighbor and reduction registers are written at the end of M and
-// the register file at the end of W. I/O accesses from the partition input register
-// take a bank's port in place of compute, and the top keeps the two apart.
+// Operands are read and the banks accessed in R, operand a is chosen in M, where the
+// neighbor and reduction registers are written, and results reach the register file
+// at the end of W. I/O accesses take a bank's port in place of compute.
 module lane
   import simd_pkg::*;
 #(

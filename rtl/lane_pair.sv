@@ -48,6 +48,14 @@ module lane_pair
     rst_q <= rst;
   end
 
+  // The partition number is registered like every bus input, so that the I/O match
+  // and the lane index start from a register.
+  logic [2:0] part_id_q;
+
+  always_ff @(posedge clk) begin
+    part_id_q <= part_id;
+  end
+
   // broadcast input register
   // Only the fields that a lane uses are kept. Repeat, stride and step arrive as zero.
   logic bc_valid_q;
@@ -107,7 +115,7 @@ module lane_pair
     io_wdata_q <= io_wdata;
   end
 
-  assign io_access = io_valid_q && !rst_q && (io_part_q == part_id);
+  assign io_access = io_valid_q && !rst_q && (io_part_q == part_id_q);
 
   // lanes
   logic [63:0] even_bank0;
@@ -129,7 +137,7 @@ module lane_pair
     .clk(clk),
     .rst(rst_q),
     .scan_en(scan_en),
-    .part_id(part_id),
+    .part_id(part_id_q),
     .chain_end(chain_lo_end),
     .bc_valid(bc_valid_q),
     .bc_op(bc_op_q),
@@ -156,7 +164,7 @@ module lane_pair
     .clk(clk),
     .rst(rst_q),
     .scan_en(scan_en),
-    .part_id(part_id),
+    .part_id(part_id_q),
     .chain_end(chain_hi_end),
     .bc_valid(bc_valid_q),
     .bc_op(bc_op_q),

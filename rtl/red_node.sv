@@ -24,26 +24,25 @@ module red_node
   output logic [31:0] data_out
 );
 
-  // ordering keys
-  // Signed integers compare as unsigned once the sign bit is inverted. FP values
-  // also have their other bits inverted when negative, which puts -0 just below +0.
-  logic is_fp;
-  logic is_min;
-  logic [31:0] lo_key;
-  logic [31:0] hi_key;
+  // ordering
+  // Signed integers and FP numbers share one magnitude compare of bits 30:0. When
+  // the signs differ the negative value is lower, which also puts -0 below +0.
+  // Two negative FP values order by inverted magnitude.
+  logic sign_differs;
+  logic magnitude_less;
+  logic magnitude_more;
+  logic hi_less_int;
+  logic hi_more_int;
+  logic hi_less_fp;
+  logic hi_more_fp;
 
-  assign is_fp = (op_in == RED_FMIN) || (op_in == RED_FMAX);
-  assign is_min = (op_in == RED_IMIN) || (op_in == RED_FMIN);
-  assign lo_key = {!lo_data[31], lo_data[30:0] ^ {31{is_fp && lo_data[31]}}};
-  assign hi_key = {!hi_data[31], hi_data[30:0] ^ {31{is_fp && hi_data[31]}}};
-
-  logic [31:0] left_key;
-  logic [31:0] right_key;
-  logic hi_strictly_better;
-
-  assign left_key = is_min ? hi_key : lo_key;
-  assign right_key = is_min ? lo_key : hi_key;
-  assign hi_strictly_better = left_key < right_key;
+  assign sign_differs = lo_data[31] != hi_data[31];
+  assign magnitude_less = hi_data[30:0] < lo_data[30:0];
+  assign magnitude_more = hi_data[30:0] > lo_data[30:0];
+  assign hi_less_int = sign_differs ? hi_data[31] : magnitude_less;
+  assign hi_more_int = sign_differs ? lo_data[31] : magnitude_more;
+  assign hi_less_fp = sign_differs ? hi_data[31] : (hi_data[31] ? magnitude_more : magnitude_less);
+  assign hi_more_fp = sign_differs ? lo_data[31] : (hi_data[31] ? magnitude_less : magnitude_more);
 
   // NaNs lose to numbers
   logic lo_nan;
@@ -59,12 +58,14 @@ module red_node
 
   always_comb begin
     case (op_in)
-      RED_IMIN,
+      RED_IMIN:
+        hi_better = hi_less_int;
       RED_IMAX:
-        hi_better = hi_strictly_better;
-      RED_FMIN,
+        hi_better = hi_more_int;
+      RED_FMIN:
+        hi_better = !hi_nan && (lo_nan || hi_less_fp);
       RED_FMAX:
-        hi_better = !hi_nan && (lo_nan || hi_strictly_better);
+        hi_better = !hi_nan && (lo_nan || hi_more_fp);
       RED_OR:
         hi_better = (lo_data == '0) && (hi_data != '0);
       default:

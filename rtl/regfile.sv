@@ -16,7 +16,8 @@ module regfile #(
   output logic [31:0] read_data_c
 );
 
-  logic [31:0] regs [REGS];
+  // Numbers past the last register read zero, so that every read has a defined value.
+  logic [31:0] regs [2**INDEX_BITS];
 
   // storage
   for (genvar r = 0; r < REGS; r++) begin : g_reg
@@ -38,6 +39,10 @@ module regfile #(
     end
 
     assign regs[r] = value;
+  end
+
+  for (genvar r = REGS; r < 2**INDEX_BITS; r++) begin : g_unused
+    assign regs[r] = '0;
   end
 
   // A read of the register being written in the same cycle returns the new value,
