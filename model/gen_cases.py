@@ -358,6 +358,168 @@ def fp_mix(prog):
     for register in range(sm.NUM_REGS):
         prog.op(rng.choice(REDUCTIONS), ra=register)
 
+    corners(prog)
+
+
+# corner operands in every lane
+
+def rotated(image, vectors, first_half_word, stride=1, turn=5):
+    """Lane l takes vector (slot + turn * l) at each slot, so every lane meets every vector."""
+    for lane in LANES:
+        for slot in range(len(vectors)):
+            image.set(lane, first_half_word + stride * slot, vectors[(slot + turn * lane) % len(vectors)])
+
+
+def tie_triples(rng):
+    """(a, b, c) whose product lies exactly halfway between two floats, with c wholly below it.
+
+    c's top bit sits three places under the product's last bit, so c decides the rounding only
+    through the sticky bit. Each c has its lowest set bit at one significand position."""
+    patterns = [(1 << low, low) for low in range(24)]
+    for low in range(23):
+        between = rng.getrandbits(22 - low) << (low + 1) if low < 22 else 0
+        patterns.append((1 << 23 | between | 1 << low, 23))
+    patterns.append((1 << 23, 23))
+    triples = []
+    for index, (significand, top) in enumerate(patterns):
+        # m_a * m_b fills the round bit and up, so odd multipliers give a tie, and bit 1 of
+        # their product is the last bit of the rounded result
+        while True:
+            m_a = rng.randrange(1, 1 << 10, 2)
+            m_b = rng.randrange(1, 1 << 10, 2)
+            if (m_a * m_b >> 1 & 1) == index % 2:
+                break
+        if significand >> 23:
+            c_exp = rng.randrange(-70, 60)
+            c = (c_exp + 127) << 23 | significand & 0x7FFFFF
+        else:
+            c_exp = -126
+            c = significand
+        product_exp = c_exp - 23 + top + 49
+        b_exp = rng.randrange(max(-100, product_exp - 100), min(100, product_exp + 100))
+        a_exp = product_exp - b_exp
+        sign = rng.getrandbits(1)
+        a = sign << 31 | (a_exp + 127) << 23 | m_a << 11
+        b = rng.getrandbits(1) << 31 | (b_exp + 127) << 23 | m_b << 11
+        # an even tie needs c on the product's side to round away, an odd one c against it
+        c_sign = (a ^ b) >> 31 ^ index % 2
+        c |= c_sign << 31
+        if fp32.fma(a, b, c) == fp32.fmul(a, b):
+            raise ValueError("tie triple %d does not depend on c" % index)
+        triples.append((a, b, c))
+    return triples
+
+
+def nan_triples(rng):
+    """A NaN in each operand position in turn, with infinities and zeros in the others."""
+    nans = [QNAN, 0xFFC00000, 0x7F800001, 0x7FBFFFFF, 0xFFFFFFFF, 0x7FC12345]
+    others = [fp32.POS_INF, 0xFF800000, 0x00000000, 0x80000000, fp32.ONE, 0x7F7FFFFF, 0x00000001]
+    triples = []
+    for position in range(3):
+        for _ in range(8):
+            triple = [rng.choice(others) for _ in range(3)]
+            triple[position] = rng.choice(nans)
+            triples.append(tuple(triple))
+    return triples
+
+
+def int_leading(rng):
+    """Integers whose leading one (of the value, or of its inverse when negative) is at every bit."""
+    values = [0, fp32.MASK32]
+    for top in range(31):
+        values.append(1 << top | rng.getrandbits(top))
+        if top % 2:
+            values.append(-(1 << top + 1) & fp32.MASK32)
+        else:
+            values.append(~(1 << top | rng.getrandbits(top)) & fp32.MASK32)
+    return values
+
+
+def float_ties(rng):
+    """Floats whose fraction just reaches the half (a tie) or just passes it, at every bit position."""
+    values = []
+    for half in range(24):
+        exponent = 149 - half
+        above = rng.getrandbits(21 - half) << (half + 2) if half < 21 else 0
+        # the integer's last bit must be even, or the tie rounds up either way
+        if half != 22:
+            values.append(rng.getrandbits(1) << 31 | exponent << 23 | above | (1 << half) & 0x7FFFFF)
+        if half not in (0, 22):
+            values.append(rng.getrandbits(1) << 31 | exponent << 23 | above | (3 << half - 1) & 0x7FFFFF)
+    for value in values:
+        significand = value & 0x7FFFFF | 1 << 23
+        half = 149 - (value >> 23 & 0xFF)
+        lowest = (significand & -significand).bit_length() - 1
+        if abs(fp32.to_signed(fp32.cvtfi(value))) != (significand >> half + 1) + (lowest < half):
+            raise ValueError("float %08x is not a tie or just past one" % value)
+    return values
+
+
+def low_bit_pairs(rng):
+    """Pairs of the same sign that differ in one bit, every bit of the magnitude, and x against -x."""
+    pairs = []
+    for bit in range(32):
+        while True:
+            x = rng.getrandbits(1) << 31 | rng.randrange(1, 255) << 23 | rng.getrandbits(23)
+            y = x ^ 1 << bit
+            if not (fp32.is_nan(y) or fp32.is_inf(y)):
+                break
+        pairs.append((x, y) if rng.getrandbits(1) else (y, x))
+    return pairs
+
+
+def corners(prog):
+    rng = prog.rng
+    batch = 8
+
+    prog.note("corners: FMA ties with c below the product, NaN in each operand, in every lane")
+    triples = tie_triples(rng) + nan_triples(rng)
+    image = BankImage()
+    for position in range(3):
+        rotated(image, [triple[position] for triple in triples], position, stride=3)
+    image.fill(range(sm.BANK_ROWS), lambda lane: fp_any(rng))
+    prog.op(RELEASE, bank=0)
+    prog.gather_image(image, 0, 0, 64, 16, stride=0x500, offset=0x600)
+    for first in range(0, len(triples), batch):
+        count = min(batch, len(triples) - first)
+        prog.op(MOV, rd=0, asel=ASEL_MEM, bank=0, addr=3 * first + 1, stride=3, repeat=count - 1,
+                step=STEP_RD)
+        prog.op(MOV, rd=batch, asel=ASEL_MEM, bank=0, addr=3 * first + 2, stride=3,
+                repeat=count - 1, step=STEP_RD)
+        prog.op(FMA, rd=0, asel=ASEL_MEM, bank=0, addr=3 * first, stride=3, rb=0, rc=batch,
+                repeat=count - 1, step=STEP_RD | STEP_RB | STEP_RC)
+        prog.op(RADD, ra=0, repeat=count - 1, step=STEP_RA)
+
+    prog.sync()
+    prog.note("corners: conversions at every leading and trailing bit, pairs one bit apart")
+    integers = int_leading(rng)
+    floats = float_ties(rng)
+    pairs = low_bit_pairs(rng)
+    pair_a = len(integers) + len(floats)
+    pair_b = pair_a + len(pairs)
+    image = BankImage()
+    rotated(image, integers, 0)
+    rotated(image, floats, len(integers))
+    rotated(image, [pair[0] for pair in pairs], pair_a)
+    rotated(image, [pair[1] for pair in pairs], pair_b)
+    rows = (pair_b + len(pairs) + 1) // 2
+    image.fill(range(rows), lambda lane: rng.getrandbits(32))
+    prog.op(RELEASE, bank=1)
+    prog.gather_image(image, 1, 0, rows, 8, stride=rows * 16 + 0x100, offset=0x40)
+    for code, first, count in ((CVTIF, 0, len(integers)), (CVTFI, len(integers), len(floats))):
+        for start in range(0, count, 2 * batch):
+            size = min(2 * batch, count - start)
+            prog.op(code, rd=0, asel=ASEL_MEM, bank=1, addr=first + start, stride=1,
+                    repeat=size - 1, step=STEP_RD)
+            prog.op(RADD, ra=0, repeat=size - 1, step=STEP_RA)
+    for start in range(0, len(pairs), batch):
+        prog.op(MOV, rd=batch, asel=ASEL_MEM, bank=1, addr=pair_b + start, stride=1,
+                repeat=batch - 1, step=STEP_RD)
+        for code in (FMIN, FMAX, FLE, ILE):
+            prog.op(code, rd=0, asel=ASEL_MEM, bank=1, addr=pair_a + start, stride=1, rb=batch,
+                    repeat=batch - 1, step=STEP_RD | STEP_RB)
+            prog.op(RADD, ra=0, repeat=batch - 1, step=STEP_RA)
+
 
 # hazards
 
@@ -860,6 +1022,32 @@ def reduce_case(prog):
         prog.op(code, asel=ASEL_NEIGHBOR)
     prog.op(ENDWHERE)
     prog.op(ENDWHERE)
+
+    # One lane holds the winner and every other lane the same runner-up. Both share the bits
+    # above bit k, differ in bit k and have the order of their lower bits reversed, so each tree
+    # node on the winner's path decides by bit k alone. One winner in each partition reaches
+    # every node of the tree.
+    prog.note("signed min and max decided by a single bit at every tree node")
+    for code, bank in ((RIMAX, 0), (RIMIN, 1)):
+        image = BankImage()
+        index = 0
+        for bit in range(32):
+            for part in range(sm.NUM_PARTS):
+                winner_lane = 2 * part + rng.getrandbits(1)
+                high = rng.getrandbits(31 - bit) << (bit + 1)
+                low = sorted(rng.sample(range(1 << bit), 2)) if bit else [0, 0]
+                # keys in biased form, where bit 31 is the inverted sign
+                winner = high | 1 << bit | low[0]
+                other = high | low[1]
+                if code == RIMIN:
+                    winner, other = winner ^ (1 << bit + 1) - 1, other ^ (1 << bit + 1) - 1
+                for lane in LANES:
+                    image.set(lane, index, (winner if lane == winner_lane else other) ^ fp32.SIGN)
+                index += 1
+        prog.op(RELEASE, bank=bank)
+        prog.gather_image(image, bank, 0, 256, 4, stride=0x1400, offset=0x200 * (bank + 1))
+        for first in range(0, index, 16):
+            prog.op(code, asel=ASEL_MEM, bank=bank, addr=first, stride=1, repeat=15)
 
 
 # banks

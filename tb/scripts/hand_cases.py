@@ -101,6 +101,9 @@ class Case:
                 self.banks[2 * part][bank][row] = data & (1 << 64) - 1
                 self.banks[2 * part + 1][bank][row] = data >> 64
 
+    def wait(self, cycles):
+        self.items.append((WAIT, cycles))
+
     def sync(self):
         self.items.append((SYNC, 0))
 
@@ -160,6 +163,20 @@ def basic(case, offset):
     case.transfer(0x4FA0 + 4 * offset, 0x1000, 8, 2, 4, 1, scatter=False)
     case.op(ROR, bank=1, addr=11, asel=MEMORY)
     case.op(RADD, bank=1, addr=8, asel=MEMORY)
+    case.sync()
+
+    # wait_release is set while a gather waits for bank 0 and clear once the bank is released.
+    # The 256 beats keep the gather busy well past the second read.
+    case.init_words(0x20000 + 4 * offset, 256, 13 + offset)
+    case.transfer(0x20000 + 4 * offset, 0x100, 16, 16, 0, 0, scatter=False)
+    case.wait(64)
+    case.status_expect(0x0000_0078, 0x0000_0048)
+    case.wait(1)
+    case.op(RELEASE, bank=0)
+    case.wait(24)
+    case.status_expect(0x0000_0078, 0x0000_0018)
+    case.wait(1)
+    case.op(RADD, bank=0, addr=61, asel=MEMORY)
     case.sync()
     case.status_expect(0x0000_3F3F, 0x0000_2004)
 
