@@ -1,0 +1,19 @@
+# Command lines of synthesis (gatesyn), layout (laypnr), simulation (poppy)
+# and equivalence (eqcheck); the Makefile names only what is defined here.
+
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+TOOL_VERSIONS := $(SYNTHESIS_VERSION) / $(LAYOUT_VERSION) / $(EQUIVALENCE_VERSION)
+
+# $(call synthesize,LOG), with TOP OUT SDC RTL BLACKBOX in the environment
+synthesize = gatesyn tools/synth.tcl > $(1) 2>&1
+
+# $(call layout,SCRIPT,LOG)
+layout = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# $(call equivalence,TOP,NETLIST,STAGES,WORK,RTL,LOG)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1
+
+# Tools that a build cannot go without
+REQUIRED_TOOLS := gatesyn laypnr eqcheck poppy
