@@ -50,10 +50,10 @@ Scan
    * - ``scan_en``
      - in
      - shift enable. It also enables every clock gate (test enable), so all flops shift.
-   * - ``scan_in[71:0]``
+   * - ``scan_in[73:0]``
      - in
-     - chain inputs. Bits 0 to 63 feed the partitions (partition ``p`` owns bits ``8p`` to ``8p+7``), bits 64 to 70 the top's ``clk`` chains and bit 71 its ``hclk`` chain.
-   * - ``scan_out[71:0]``
+     - chain inputs. Bits 0 to 63 feed the partitions (partition ``p`` owns bits ``8p`` to ``8p+7``), bits 64 to 72 the top's ``clk`` chains and bit 73 its ``hclk`` chain.
+   * - ``scan_out[73:0]``
      - out
      - chain outputs, in the same order.
 

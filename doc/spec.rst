@@ -304,7 +304,9 @@ Scan and clock gating
 
 Scan is full, with chains of at most about 600 flops and one clock per
 chain. Each partition has 8 chains, brought to top ports, and the top adds
-7 chains on ``clk`` and one on ``hclk``. Clock gates (the kit's ICG cell
+9 chains on ``clk`` and one on ``hclk``. The first top layout put 5,292
+core flops into 7 chains (756 each), so the top got two more chains to
+stay under 600. Clock gates (the kit's ICG cell
 behind ``rtl/clock_gate.sv``) gate every register-file register, the FMA
 stages, the stations and wide data registers by their enables, with the
 test enable tied to ``scan_en``.

@@ -14,8 +14,8 @@ module simd_array
   input  logic axi_aresetn,
 
   input  logic scan_en,
-  input  logic [71:0] scan_in,
-  output logic [71:0] scan_out,
+  input  logic [73:0] scan_in,
+  output logic [73:0] scan_out,
 
   input  logic op_valid,
   output logic op_ready,
@@ -777,7 +777,7 @@ module simd_array
   );
 
   // The layout flow stitches the top's own chains.
-  assign scan_out[71:64] = 8'd0;
+  assign scan_out[73:64] = 10'd0;
 
   // scatter return: one AND-OR station per group, then the hub and spare stations
   logic sc_east_valid;

@@ -7,7 +7,7 @@ package simd_pkg;
   parameter int REG_BITS = 5;
   parameter int STATIONS = 2;
   parameter int PART_CHAINS = 8;
-  parameter int TOP_CHAINS = 8;
+  parameter int TOP_CHAINS = 10;
   parameter int SCAN_CHAINS = NUM_PARTS * PART_CHAINS + TOP_CHAINS;
 
   // op fields

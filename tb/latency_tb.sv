@@ -33,7 +33,7 @@ module latency_tb;
   logic [31:0] res_data;
   logic [3:0]  res_lane;
   logic        res_none;
-  logic [71:0] scan_out;
+  logic [73:0] scan_out;
 
   // The I/O channel stays idle: every address is taken and no data or response ever comes back.
   logic         axi_awvalid;

@@ -70,8 +70,8 @@ module simd_tb;
   logic         hresetn = 1'b0;
   logic         axi_aresetn = 1'b0;
   logic         scan_en = 1'b0;
-  logic [71:0]  scan_in = '0;
-  logic [71:0]  scan_out;
+  logic [73:0]  scan_in = '0;
+  logic [73:0]  scan_out;
 
   logic         op_valid;
   logic         op_ready;
