@@ -1,0 +1,127 @@
+# Lubango-SIMD: synthesis and layout of the lane_pair partition, the top's
+# synthesis, and the checks that CI runs. Tool command lines are in tools/.
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 4
+export THREADS
+
+include flow/asap7.mk
+include tools/tools.mk
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_PAIR_RTL := $(call json_files,designs/lane_pair.json)
+TOP_RTL := $(call json_files,design.json)
+
+LP := build/lane_pair
+TOP := build/simd_array
+FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk
+
+.PHONY: all lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
+        eqcheck early signoff-design ci clean FORCE
+
+all: lane_pair
+lane_pair: $(LP)/3_place.odb
+synth: $(LP)/1_synth.v
+floorplan: $(LP)/2_floorplan.odb
+place: $(LP)/3_place.odb
+simd_array: $(TOP)/1_synth.v
+
+# Stage keys
+#
+# A stage runs again only when the content of one of its inputs changes. Its
+# key holds the hashes of the inputs and the settings given, and is rewritten
+# only when they differ, so make compares the key's date with the stage's
+# output and never looks at the inputs' dates.
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call timed,NAME,COMMAND): runs a stage and notes its wall time
+timed = SECONDS=0; $(2); echo "$(1) $$SECONDS s" >> $(@D)/times.txt
+
+# lane_pair synthesis
+$(LP)/1_synth.key: $(LANE_PAIR_RTL) constraints/lane_pair.sdc tools/synth.tcl flow/asap7.mk tools/tools.mk FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(DONT_USE))
+
+$(LP)/1_synth.v: $(LP)/1_synth.key
+	$(call timed,synth,TOP=lane_pair OUT=$(LP)/1_synth SDC=constraints/lane_pair.sdc RTL="$(LANE_PAIR_RTL)" BLACKBOX= \
+	  $(call synthesize,$(LP)/1_synth.log))
+
+# lane_pair floorplan: SRAM columns, rows and taps, power grid, pins, scan swap
+$(LP)/2_floorplan.key: $(LP)/1_synth.v constraints/lane_pair.sdc flow/lane_pair/settings.tcl flow/lane_pair/floorplan.tcl \
+                       flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
+
+$(LP)/2_floorplan.odb: $(LP)/2_floorplan.key
+	$(call timed,floorplan,NETLIST=$(LP)/1_synth.v SDC=constraints/lane_pair.sdc OUT=$(LP)/2_floorplan \
+	  $(call layout,flow/lane_pair/floorplan.tcl,$(LP)/2_floorplan.log))
+
+# lane_pair placement: global placement, scan chains, repair, legal placement
+$(LP)/3_place.key: $(LP)/2_floorplan.odb constraints/lane_pair.sdc flow/lane_pair/settings.tcl flow/lane_pair/place.tcl \
+                   flow/lane_pair/report.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
+
+$(LP)/3_place.odb: $(LP)/3_place.key
+	$(call timed,place,FLOORPLAN=$(LP)/2_floorplan.odb SDC=constraints/lane_pair.sdc OUT=$(LP)/3_place \
+	  $(call layout,flow/lane_pair/place.tcl,$(LP)/3_place.log))
+	@grep '^figure' $(LP)/3_place.log
+
+$(LP)/2_floorplan.def: $(LP)/2_floorplan.odb
+$(LP)/3_place.def $(LP)/3_place.v: $(LP)/3_place.odb
+
+# simd_array synthesis, with the partition as a box
+$(TOP)/1_synth.key: $(TOP_RTL) constraints/simd_array.sdc constraints/simd_array_crossings.sdc tools/synth.tcl \
+                    flow/asap7.mk tools/tools.mk FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(DONT_USE))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.key
+	$(call timed,synth,TOP=simd_array OUT=$(TOP)/1_synth SDC=constraints/simd_array.sdc RTL="$(TOP_RTL)" BLACKBOX=lane_pair \
+	  $(call synthesize,$(TOP)/1_synth.log))
+
+# Picture of the placed partition
+image: $(LP)/3_place.png
+$(LP)/3_place.png: $(LP)/3_place.def flow/image.tcl
+	DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.08 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LP)/3_place_image.log 2>&1
+
+# Floorplan and scan targets of the placed partition, and the check seen
+# failing on a floorplan that breaks them
+check-floorplan: $(LP)/2_floorplan.def $(LP)/3_place.def
+	FLOORPLAN_DEF=$(LP)/2_floorplan.def PLACED_DEF=$(LP)/3_place.def \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(LP)/check_floorplan.log
+
+check-floorplan-bad:
+	@mkdir -p build/tests
+	@if FLOORPLAN_DEF=tests/cases/bad_floorplan.def PLACED_DEF=tests/cases/bad_floorplan.def \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > build/tests/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a floorplan that breaks the targets"; exit 1; fi
+	@grep -E '^(FAIL|floorplan check)' build/tests/bad_floorplan.log
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(LP)/eqcheck.pass
+$(LP)/eqcheck.key: $(LP)/3_place.v $(LP)/1_synth.v $(LANE_PAIR_RTL) tools/equivalence.sh tools/tools.mk FORCE
+	$(call stage_key,$(TOOL_VERSIONS))
+
+$(LP)/eqcheck.pass: $(LP)/eqcheck.key
+	$(call timed,eqcheck,$(call equivalence,lane_pair,$(LP)/3_place.v,$(LP)/1_synth_stages,$(LP)/eqcheck,$(LANE_PAIR_RTL),$(LP)/eqcheck.log))
+	touch $@
+
+# Sign-off: constraints and taps before routing, and the design and bench
+early: $(LP)/3_place.def $(TOP)/1_synth.v
+	signoff run signoff/lane_pair.toml --early $(LP)/3_place.def
+	signoff run signoff/simd_array.toml --early $(TOP)/1_synth.v
+
+signoff-design:
+	signoff run signoff/simd_array.toml --only lock,design,bench
+
+ci: signoff-design lane_pair eqcheck early check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(LP) $(TOP) build/tests
+
+FORCE:

@@ -1,0 +1,134 @@
+# Scan chains stitched by location after global placement
+#
+# Flops of one clock are cut into chains of equal length by x, and each chain
+# runs north up the west half of its band and back south down the east half,
+# so that it starts and ends near its pins on the south edge. SDFH has only
+# QN, so every stage inverts the shifted data.
+
+proc scan_clock_root {net} {
+  variable ::scan_roots
+  set name [$net getName]
+  if {[info exists ::scan_roots($name)]} { return $::scan_roots($name) }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set root [$bterm getName] }
+  }
+  if {$root eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      foreach input {CLK A} {
+        set pin [$driver findITerm $input]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+          set root [scan_clock_root [$pin getNet]]
+          break
+        }
+      }
+    }
+  }
+  set ::scan_roots($name) $root
+  return $root
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_port_x {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan stitch: no port $name" }
+  lindex [$bterm getFirstPinLocation] 1
+}
+
+# Cuts loose whatever drives the net now (the RTL ties scan outputs low) and
+# removes cells that are left driving nothing.
+proc scan_free_output {net} {
+  set block [ord::get_db_block]
+  set dropped {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend dropped [$iterm getInst]
+      $iterm disconnect
+    }
+  }
+  while {[llength $dropped]} {
+    set inst [lindex $dropped 0]
+    set dropped [lrange $dropped 1 end]
+    set read 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set out [$iterm getNet]
+        if {[llength [$out getITerms]] > 1 || [llength [$out getBTerms]]} { set read 1 }
+      }
+    }
+    if {$read} continue
+    foreach iterm [$inst getITerms] {
+      set in [$iterm getNet]
+      if {$in eq "NULL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      $iterm disconnect
+      foreach other [$in getITerms] {
+        if {[$other isOutputSignal] && [lsearch -exact $dropped [$other getInst]] < 0} { lappend dropped [$other getInst] }
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+proc scan_stitch {clock chain_count limit first_chain} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clk [[$inst findITerm CLK] getNet]
+    if {$clk eq "NULL" || [scan_clock_root $clk] ne $clock} continue
+    lappend flops [list $inst {*}[scan_center $inst]]
+  }
+  set count [llength $flops]
+  set length [expr {($count + $chain_count - 1) / $chain_count}]
+  if {$length > $limit} { error "scan stitch: $count flops on $clock need chains of $length, over $limit" }
+
+  set ports {}
+  for {set k $first_chain} {$k < $first_chain + $chain_count} {incr k} {
+    lappend ports [list $k [scan_port_x "scan_in\[$k\]"]]
+  }
+  set ports [lsort -real -index 1 $ports]
+
+  set flops [lsort -integer -index 1 $flops]
+  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  for {set c 0} {$c < $chain_count} {incr c} {
+    set band [lrange $flops [expr {$c * $count / $chain_count}] [expr {($c + 1) * $count / $chain_count - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set chain [concat [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
+                      [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
+    set chain [lmap entry $chain {lindex $entry 0}]
+
+    # A chain must not end on a synchronizer's first stage.
+    if {[string match *stage1* [[lindex $chain end] getName]] && [llength $chain] > 1} {
+      set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+    }
+
+    set k [lindex $ports $c 0]
+    set previous [$block findNet "scan_in\[$k\]"]
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_q_[$inst getName]"]
+        $qn connect $previous
+      }
+    }
+
+    set out [[$block findBTerm "scan_out\[$k\]"] getNet]
+    scan_free_output $out
+    set last [lindex $chain end]
+    set drive [odb::dbInst_create $block $buffer "scan_out_buffer_$k"]
+    [$drive findITerm A] connect $previous
+    [$drive findITerm Y] connect $out
+    $drive setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $drive setPlacementStatus PLACED
+    puts "scan stitch: chain $k on $clock, [llength $chain] flops"
+  }
+  return $count
+}

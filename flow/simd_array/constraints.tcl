@@ -1,0 +1,30 @@
+# Constraints of the layout stages
+
+# Both sign-off modes hold scan_en by case analysis, so no path from it is
+# timed there. The shared SDC gives it a budget on each clock, and the hclk one
+# leaves nothing for the core flops (1111 ps in a 1111 ps cycle), so the layout
+# times the core flops' scan enable by its clk budget alone.
+proc read_top_sdc {file} {
+  read_sdc_strict $file
+  set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
+
+# Behind the tree the clocks are propagated and at_mean_arrival takes its
+# reference pin from the built tree.
+proc read_top_tree_sdc {file} {
+  set ::clock_tree_built 1
+  read_top_sdc $file
+  set_propagated_clock [all_clocks]
+}
+
+# Slow and fast corners, each with the partition's own view
+proc read_top_corners {} {
+  define_corners slow fast
+  foreach corner {slow fast} kit {LIBS_SS LIBS_FF} view {PARTITION_LIB PARTITION_LIB_FF} {
+    foreach lib $::env($kit) { read_liberty -corner $corner $lib }
+    if {$::env($view) eq ""} { error "no $corner timing view of the partition" }
+    read_liberty -corner $corner $::env($view)
+  }
+  set_dont_use $::env(DONT_USE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}

@@ -1,0 +1,50 @@
+# simd_array placement: the top's own cells, scan chains, repair and legal placement
+
+source flow/simd_array/settings.tcl
+source flow/kit.tcl
+source flow/strict_sdc.tcl
+source flow/checks.tcl
+source flow/scan_stitch.tcl
+source flow/simd_array/constraints.tcl
+
+read_db $::env(GRID)
+read_kit_timing
+if {$::env(PARTITION_LIB) ne ""} { read_liberty $::env(PARTITION_LIB) }
+read_top_sdc $::env(SDC)
+set_routing_layers -signal $signal_layers
+
+global_placement -timing_driven -density $place_density
+
+# Scan chains follow the first placement; the second pass takes in their
+# wires. The top's core flops outnumber what 7 chains of 600 hold.
+scan_stitch clk $scan_core_chains $scan_chain_limit $scan_core_first
+scan_stitch hclk 1 $scan_chain_limit $scan_fabric_chain
+global_placement -incremental -timing_driven -density $place_density
+
+# Constant outputs (axi_bready) are judged by their tie cell, ahead of the
+# port buffers that repair puts behind it. Without the partition's timing view
+# its outputs start no path, so the registers that they feed stay
+# unconstrained and the check only counts them.
+if {$::env(PARTITION_LIB) ne ""} {
+  check_constrained
+} elseif {[catch {check_constrained} message]} {
+  puts "constraint check not judged: $message, partitions without timing views"
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+check_macros_legal $partition_master
+check_supplies_connected
+check_grid
+
+
+estimate_parasitics -placement
+source flow/simd_array/report.tcl
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v

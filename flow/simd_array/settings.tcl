@@ -1,0 +1,52 @@
+# simd_array layout settings, by stage
+
+# floorplan
+set partition_master lane_pair
+set edge_margin 4.32
+set partition_channel 9.936
+set spine_height 10.8
+set station_span 40.0
+set node_depth 40.0
+set tap_distance 25
+set partition_halo 1.0
+set hub_pin_layers {M4 M6}
+set arm_pin_layers {M5 M7}
+set arm_pin_reach 40.0
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set mesh_m8_width 1.0
+set mesh_m8_pitch 10.8
+set mesh_m9_width 1.6
+set mesh_m9_pitch 10.0
+set stack_cut_pitch 0.078
+set stack_rows 4
+set mesh_cut_pitch 0.114
+set bump_pitch 50.0
+set sram_bumps 4
+
+# scan
+set scan_core_chains 9
+set scan_core_first 64
+set scan_fabric_chain 73
+set scan_chain_limit 600
+
+# placement
+set place_density 0.55
+set signal_layers M2-M7
+
+# clock tree and repair
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 10
+
+# routing
+set clock_layers M4-M7
+set route_adjustment 0.3
+
+# final
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,130 @@
+# simd_array layout: floorplan, power grid, placement, clock tree, routing,
+# final views, sign-off and flat timing. Included by the Makefile after
+# flow/asap7.mk and tools/tools.mk.
+
+TOP_SDC := constraints/simd_array.sdc constraints/simd_array_crossings.sdc
+TOP_FLOW := flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_COMMON) flow/top.mk
+PARTITION_LEF := $(LP)/lane_pair.lef
+PARTITION_GDS := $(LP)/6_final.gds
+
+# The partition's timing views come once it has a clock tree. Until then the
+# top places it as a box, and the stages behind the tree wait for them.
+PARTITION_LIB_SS := $(wildcard $(LP)/lane_pair_ss.lib)
+PARTITION_LIB_FF := $(wildcard $(LP)/lane_pair_ff.lib)
+TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB="$(PARTITION_LIB_SS)" PARTITION_LIB_FF="$(PARTITION_LIB_FF)" \
+  SDC=constraints/simd_array.sdc
+
+# Detailed routing is the one stage that runs on 8 threads.
+ROUTE_THREADS := 8
+
+.PHONY: top-floorplan top-place top-cts top-route top-final top-image top-bumps top-signoff top-flat-timing \
+        top-flat-timing-bad
+
+top-floorplan: $(TOP)/2_pdn.odb
+top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.gds
+
+# floorplan: L outline, partition sites, regions, pins, ties, scan swap
+$(TOP)/2_floorplan.key: $(TOP)/1_synth.v $(PARTITION_LEF) $(PARTITION_LIB_SS) $(TOP_SDC) flow/simd_array/floorplan.tcl \
+                        flow/scan_swap.tcl $(TOP_FLOW) FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key
+	$(call timed,floorplan,NETLIST=$(TOP)/1_synth.v $(TOP_VIEWS) OUT=$(TOP)/2_floorplan \
+	  $(call layout,flow/simd_array/floorplan.tcl,$(TOP)/2_floorplan.log))
+
+# power grid: rails, M5 straps, M8/M9 mesh onto the partitions
+$(TOP)/2_pdn.key: $(TOP)/2_floorplan.odb flow/simd_array/pdn.tcl $(TOP_FLOW) FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
+
+$(TOP)/2_pdn.odb: $(TOP)/2_pdn.key
+	$(call timed,pdn,FLOORPLAN=$(TOP)/2_floorplan.odb OUT=$(TOP)/2_pdn \
+	  $(call layout,flow/simd_array/pdn.tcl,$(TOP)/2_pdn.log))
+
+# placement: global placement, scan chains, repair, legal placement
+$(TOP)/3_place.key: $(TOP)/2_pdn.odb $(PARTITION_LIB_SS) $(TOP_SDC) flow/simd_array/place.tcl flow/simd_array/report.tcl \
+                    flow/scan_stitch.tcl $(TOP_FLOW) FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
+
+$(TOP)/3_place.odb: $(TOP)/3_place.key
+	$(call timed,place,GRID=$(TOP)/2_pdn.odb $(TOP_VIEWS) OUT=$(TOP)/3_place \
+	  $(call layout,flow/simd_array/place.tcl,$(TOP)/3_place.log))
+	@grep '^figure' $(TOP)/3_place.log
+
+# clock tree and timing repair at both corners
+$(TOP)/4_cts.key: $(TOP)/3_place.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(TOP_SDC) flow/simd_array/cts.tcl \
+                  flow/simd_array/report.tcl $(TOP_FLOW) FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.key
+	$(call timed,cts,PLACED=$(TOP)/3_place.odb $(TOP_VIEWS) OUT=$(TOP)/4_cts \
+	  $(call layout,flow/simd_array/cts.tcl,$(TOP)/4_cts.log))
+	@grep '^figure' $(TOP)/4_cts.log
+
+# global and detailed routing
+$(TOP)/5_route.key: $(TOP)/4_cts.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(TOP_SDC) flow/simd_array/route.tcl \
+                    flow/simd_array/report.tcl $(TOP_FLOW) FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
+
+$(TOP)/5_route.odb: private THREADS := $(ROUTE_THREADS)
+$(TOP)/5_route.odb: $(TOP)/5_route.key
+	$(call timed,route,TREE=$(TOP)/4_cts.odb $(TOP_VIEWS) OUT=$(TOP)/5_route \
+	  $(call layout,flow/simd_array/route.tcl,$(TOP)/5_route.log))
+	@grep '^figure' $(TOP)/5_route.log
+
+# final views: fill, DEF, netlist, and the GDS with the partition's merged in
+$(TOP)/6_final.key: $(TOP)/5_route.odb $(PARTITION_GDS) flow/simd_array/final.tcl flow/simd_array/stream.py $(TOP_FLOW) FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
+
+$(TOP)/6_final.odb: $(TOP)/6_final.key
+	$(call timed,final,ROUTED=$(TOP)/5_route.odb OUT=$(TOP)/6_final \
+	  $(call layout,flow/simd_array/final.tcl,$(TOP)/6_final.log))
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/simd_array/stream.py
+	$(call timed,stream,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< \
+	  -rd lefs="$(LEFS) $(PARTITION_LEF)" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PARTITION_GDS)" \
+	  -rd top=simd_array -rd out=$@ -r flow/simd_array/stream.py > $(TOP)/6_final_stream.log 2>&1)
+
+# Pictures of the floorplan with its grid hidden, and of the placement
+top-image: $(TOP)/2_floorplan.png $(TOP)/3_place.png
+$(TOP)/%.png: $(TOP)/%.def flow/image.tcl
+	DEF=$< LEFS="$(LEFS) $(PARTITION_LEF)" IMAGE=$@ IMAGE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/image.tcl > $(TOP)/$*_image.log 2>&1
+
+$(TOP)/2_floorplan.def: $(TOP)/2_floorplan.odb
+$(TOP)/2_pdn.def: $(TOP)/2_pdn.odb
+$(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb
+
+# Bump map for the drop analysis, written from the grid as signoff's [power] table
+top-bumps: $(TOP)/power_sources.toml
+$(TOP)/power_sources.toml: $(TOP)/2_pdn.odb $(LP)/2_floorplan.def flow/simd_array/bumps.tcl flow/simd_array/settings.tcl
+	GRID=$< PARTITION_DEF=$(LP)/2_floorplan.def OUT=$@ $(call layout,flow/simd_array/bumps.tcl,$(TOP)/bumps.log)
+
+top-signoff: $(TOP)/6_final.gds
+	signoff run signoff/simd_array.toml -j 8 --out build/signoff/simd_array
+
+# Flat timing of the top and its eight partitions from both levels' sign-off
+# runs, in each mode. The second target shows it failing on a bad input: the
+# functional SDC with the core clock cut from 1111 to 700 ps.
+FLAT_RUNS := TOP_RUN=build/signoff/simd_array PARTITION_RUN=build/signoff/lane_pair
+
+top-flat-timing:
+	@mkdir -p $(TOP)
+	for mode in func shift; do \
+	  $(FLAT_RUNS) MODE=$$mode MODE_SDC=constraints/simd_array_$$mode.sdc \
+	    $(call layout,flow/simd_array/flat_timing.tcl,$(TOP)/flat_timing_$$mode.log) || status=1; \
+	  grep -E '^flat' $(TOP)/flat_timing_$$mode.log; \
+	done; exit $${status:-0}
+
+top-flat-timing-bad:
+	@mkdir -p $(TOP)/flat_bad
+	sed 's/-period 1111/-period 700/' constraints/simd_array.sdc > $(TOP)/flat_bad/simd_array.sdc
+	sed 's|constraints/simd_array.sdc|$(TOP)/flat_bad/simd_array.sdc|' constraints/simd_array_func.sdc > $(TOP)/flat_bad/simd_array_func.sdc
+	@if $(FLAT_RUNS) MODE=func MODE_SDC=$(TOP)/flat_bad/simd_array_func.sdc \
+	    $(call layout,flow/simd_array/flat_timing.tcl,$(TOP)/flat_timing_bad.log); then \
+	  echo "flat timing passed a core clock cut to 700 ps"; exit 1; fi
+	@grep -E '^flat' $(TOP)/flat_timing_bad.log

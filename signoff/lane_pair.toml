@@ -1,0 +1,44 @@
+# lane_pair: the hardened partition, placed eight times in simd_array
+include = "signoff/lane_pair.limits.toml"
+design = "designs/lane_pair.json"
+
+[files]
+synth = "build/lane_pair/1_synth.v"
+def = "build/lane_pair/6_final.def"
+gds = "build/lane_pair/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_pair_shift.sdc"]
+
+# Port budgets as derived in constraints/lane_pair.sdc: 40% of the cycle
+# inside the partition, the rest less the setup uncertainty outside.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.634]
+output_ns = [0.0, 0.634]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.967]
+output_ns = [0.0, 5.967]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the layout flow; the RTL ties scan_out low"
