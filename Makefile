@@ -125,3 +125,7 @@ clean:
 	rm -rf $(LP) $(TOP) build/tests
 
 FORCE:
+
+# Back end of the partition and the top level
+include flow/backend.mk
+include flow/top.mk
