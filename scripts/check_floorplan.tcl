@@ -36,11 +36,19 @@ proc def_utilization {path} {
   regexp {UNITS DISTANCE MICRONS (\d+)} $text -> dbu
   regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1
   set area 0.0
-  regexp {COMPONENTS \d+ ;(.*?)END COMPONENTS} $text -> components
-  foreach {- name master} [regexp -all -inline {\n\s*- (\S+) (\S+)} $components] {
+  # Plain string search: a lazy regular expression over a DEF of this size takes hours.
+  set first [string first "\nCOMPONENTS " $text]
+  set last [string first "\nEND COMPONENTS" $text $first]
+  set masters [dict create]
+  foreach line [split [string range $text $first $last] "\n"] {
+    if {[scan $line " - %s %s" name master] == 2} {
+      dict incr masters $master
+    }
+  }
+  dict for {master count} $masters {
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL" || [string match TAPCELL* $master]} continue
-    set area [expr {$area + double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]
+    set area [expr {$area + $count * double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]
   }
   expr {$area / (double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu)}
 }
