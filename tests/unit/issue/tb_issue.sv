@@ -523,15 +523,26 @@ module tb_issue;
 
     // repeat, stride and step, with wrap of addr and of register numbers
     reset_dut(3);
-    send(with_memory(make_op(6'h01, 14, 15, 31, 0, 2), 1, 2, -3, 4, 15));
+    send(with_memory(make_op(6'h01, NUM_REGS - 2, NUM_REGS - 1, 31, 0, 2), 1, 2, -3, 4, 15));
     drain(200);
     verdict(seen.size() == 5, $sformatf("repeat: %0d instances", seen.size()));
     if (seen.size() == 5) begin
       static int expected_addr [5] = '{2, 255, 252, 249, 246};
-      static int expected_rd [5] = '{14, 15, 0, 1, 2};
-      static int expected_ra [5] = '{15, 0, 1, 2, 3};
-      static int expected_rb [5] = '{31, 0, 1, 2, 3};
-      static int expected_rc [5] = '{0, 1, 2, 3, 4};
+      int expected_rd [5];
+      int expected_ra [5];
+      int expected_rb [5];
+      int expected_rc [5];
+      // the first instance keeps the fields as written; each step wraps modulo NUM_REGS
+      expected_rd[0] = NUM_REGS - 2;
+      expected_ra[0] = NUM_REGS - 1;
+      expected_rb[0] = 31;
+      expected_rc[0] = 0;
+      for (int i = 1; i < 5; i++) begin
+        expected_rd[i] = (expected_rd[i - 1] % NUM_REGS + 1) % NUM_REGS;
+        expected_ra[i] = (expected_ra[i - 1] % NUM_REGS + 1) % NUM_REGS;
+        expected_rb[i] = (expected_rb[i - 1] % NUM_REGS + 1) % NUM_REGS;
+        expected_rc[i] = (expected_rc[i - 1] % NUM_REGS + 1) % NUM_REGS;
+      end
       for (int i = 0; i < 5; i++) begin
         if (int'(seen[i].op[34:27]) != expected_addr[i] || int'(seen[i].op[10:6]) != expected_rd[i]
             || int'(seen[i].op[15:11]) != expected_ra[i] || int'(seen[i].op[20:16]) != expected_rb[i]
