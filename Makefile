@@ -21,7 +21,7 @@ TOP := build/simd_array
 FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk
 
 .PHONY: all lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
-        eqcheck early signoff-design ci clean FORCE
+        equivalence early signoff-design unit tools-present ci clean FORCE
 
 all: lane_pair
 lane_pair: $(LP)/3_place.odb
@@ -101,25 +101,53 @@ check-floorplan-bad:
 	    openroad -exit -no_splash scripts/check_floorplan.tcl > build/tests/bad_floorplan.log 2>&1; then \
 	  echo "check_floorplan passed a floorplan that breaks the targets"; exit 1; fi
 	@grep -E '^(FAIL|floorplan check)' build/tests/bad_floorplan.log
+	@echo "check_floorplan refused tests/cases/bad_floorplan.def, as it must"
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(LP)/eqcheck.pass
-$(LP)/eqcheck.key: $(LP)/3_place.v $(LP)/1_synth.v $(LANE_PAIR_RTL) tools/equivalence.sh tools/tools.mk FORCE
+equivalence: $(LP)/equivalence.pass
+$(LP)/equivalence.key: $(LP)/3_place.v $(LP)/1_synth.v $(LANE_PAIR_RTL) tools/equivalence.sh tools/tools.mk FORCE
 	$(call stage_key,$(TOOL_VERSIONS))
 
-$(LP)/eqcheck.pass: $(LP)/eqcheck.key
-	$(call timed,eqcheck,$(call equivalence,lane_pair,$(LP)/3_place.v,$(LP)/1_synth_stages,$(LP)/eqcheck,$(LANE_PAIR_RTL),$(LP)/eqcheck.log))
+$(LP)/equivalence.pass: $(LP)/equivalence.key
+	$(call timed,equivalence,$(call equivalence,lane_pair,$(LP)/3_place.v,$(LP)/1_synth_stages,$(LP)/equivalence,$(LANE_PAIR_RTL),$(LP)/equivalence.log))
 	touch $@
 
-# Sign-off: constraints and taps before routing, and the design and bench
+# Sign-off: constraints and taps before routing, and the design and bench.
+# The top's early run takes the partition as its RTL ports unless
+# EARLY_PARTITION_VIEWS names a folder with its routed views.
+EARLY_PARTITION_VIEWS ?= $(LP)/unrouted
+
 early: $(LP)/3_place.def $(TOP)/1_synth.v
 	signoff run signoff/lane_pair.toml --early $(LP)/3_place.def
-	signoff run signoff/simd_array.toml --early $(TOP)/1_synth.v
+	signoff run signoff/simd_array.toml --early $(TOP)/1_synth.v -D lane_pair_views=$(EARLY_PARTITION_VIEWS)
 
+# Function checks of the sign-off command: bench, coverage and mutants
 signoff-design:
-	signoff run signoff/simd_array.toml --only lock,design,bench
+	signoff run signoff/simd_array.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-ci: signoff-design lane_pair eqcheck early check-floorplan check-floorplan-bad
+# The project's own unit tests, the reference model's self-test and the latency bench
+UNIT_TESTS := fp issue io ctrl lane
+
+unit:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	@for test in $(UNIT_TESTS); do echo "unit test $$test"; bash tests/unit/$$test/run.sh || exit 1; done
+	bash tb/scripts/latency.sh
+
+# A tool that is missing stops the build before anything runs.
+tools-present:
+	@for tool in $(REQUIRED_TOOLS) openroad signoff python3; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+ci: tools-present
+	$(MAKE) signoff-design
+	$(MAKE) unit
+	$(MAKE) lane_pair
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 
 clean:
 	rm -rf $(LP) $(TOP) build/tests

@@ -95,8 +95,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/simd_array_func.sdc",
-      "constraints/simd_array_shift.sdc"
+      "constraints/simd_array_func.sdc"
     ]
   },
   "goal": {

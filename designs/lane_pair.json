@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/lane_pair/settings.tcl",
     "sdc": [
-      "constraints/lane_pair_func.sdc",
-      "constraints/lane_pair_shift.sdc"
+      "constraints/lane_pair_func.sdc"
     ]
   },
   "goal": {

@@ -13,6 +13,7 @@ KIT_GROUPS := INVBUF SIMPLE AO OA SEQ
 kit_libs = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
 SRAM_LIB := $(KIT_LIB_DIR)/fakeram7_128x64.lib
 LIBS_SS := $(call kit_libs,SS) $(SRAM_LIB)
+LIBS_TT := $(call kit_libs,TT) $(SRAM_LIB)
 LIBS_FF := $(call kit_libs,FF) $(SRAM_LIB)
 
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -27,4 +28,4 @@ LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 # places them.
 DONT_USE := *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-export LIBS_SS LIBS_FF LEFS DONT_USE
+export LIBS_SS LIBS_TT LIBS_FF LEFS DONT_USE

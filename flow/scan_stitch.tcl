@@ -6,7 +6,6 @@
 # QN, so every stage inverts the shifted data.
 
 proc scan_clock_root {net} {
-  variable ::scan_roots
   set name [$net getName]
   if {[info exists ::scan_roots($name)]} { return $::scan_roots($name) }
   set root ""
@@ -103,10 +102,12 @@ proc scan_stitch {clock chain_count limit first_chain} {
                       [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
     set chain [lmap entry $chain {lindex $entry 0}]
 
-    # A chain must not end on a synchronizer's first stage.
-    if {[string match *stage1* [[lindex $chain end] getName]] && [llength $chain] > 1} {
-      set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
-    }
+    # A chain must not end on a synchronizer's first stage: the last flop that
+    # is none moves to the end.
+    set last [llength $chain]
+    while {$last > 0 && [string match *stage1* [[lindex $chain $last-1] getName]]} { incr last -1 }
+    if {$last == 0} { error "scan stitch: chain of synchronizer first stages only" }
+    set chain [concat [lreplace $chain $last-1 $last-1] [lindex $chain $last-1]]
 
     set k [lindex $ports $c 0]
     set previous [$block findNet "scan_in\[$k\]"]
@@ -122,11 +123,11 @@ proc scan_stitch {clock chain_count limit first_chain} {
 
     set out [[$block findBTerm "scan_out\[$k\]"] getNet]
     scan_free_output $out
-    set last [lindex $chain end]
+    set tail [[lindex $chain end] getBBox]
     set drive [odb::dbInst_create $block $buffer "scan_out_buffer_$k"]
     [$drive findITerm A] connect $previous
     [$drive findITerm Y] connect $out
-    $drive setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $drive setLocation [$tail xMin] [$tail yMin]
     $drive setPlacementStatus PLACED
     puts "scan stitch: chain $k on $clock, [llength $chain] flops"
   }

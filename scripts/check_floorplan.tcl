@@ -185,7 +185,44 @@ foreach net [$block getNets] {
 }
 result [expr {[llength $high_supply] == 0}] layers/supply "supply wires above $top_layer: [lsort -unique $high_supply]"
 
-# Scan chains: traced from scan_in through SI and QN to scan_out
+# Scan chains: traced from scan_in through SI and QN to scan_out, and through
+# the buffers and inverters that repair puts on the way
+proc is_repeater {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+# Input pins behind a net, through repeaters: {inst pin} pairs
+proc loads_behind {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      } else {
+        lappend found [list $inst [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $found
+}
+
+proc ports_behind {net} {
+  set found [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend found {*}[ports_behind [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
   return ""
@@ -215,24 +252,14 @@ for {set k 0} {[$block findBTerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
   set chain {}
   while {$net ne "NULL"} {
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    foreach load [loads_behind $net] {
+      if {[lindex $load 1] eq "SI"} { set next [lindex $load 0] }
     }
     if {$next eq "" || [lsearch -exact $chain $next] >= 0} break
     lappend chain $next
     set net [[$next findITerm QN] getNet]
   }
-  set end_reached 0
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$load getMaster] getName] ne "" && [string match *BUF* [[$load getMaster] getName]]} {
-        set out [[$load findITerm Y] getNet]
-        if {$out ne "NULL"} { foreach bterm [$out getBTerms] { if {[$bterm getName] eq "scan_out\[$k\]"} { set end_reached 1 } } }
-      }
-    }
-    foreach bterm [$net getBTerms] { if {[$bterm getName] eq "scan_out\[$k\]"} { set end_reached 1 } }
-  }
+  set end_reached [expr {$net ne "NULL" && "scan_out\[$k\]" in [ports_behind $net]}]
   set clocks [lsort -unique [lmap inst $chain {clock_root [[$inst findITerm CLK] getNet]}]]
   result [expr {[llength $chain] > 0 && [llength $chain] <= $target_chain_length}] scan/chain$k/length "[llength $chain] flops"
   result $end_reached scan/chain$k/output "ends at scan_out\[$k\]"
@@ -250,19 +277,8 @@ set enable [$block findBTerm scan_en]
 set loads 0
 set direct 0
 if {$enable ne "NULL"} {
-  set pending [list [$enable getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match *BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "SE"} {
-        incr loads
-      }
-    }
+  foreach load [loads_behind [$enable getNet]] {
+    if {[lindex $load 1] eq "SE" && [string match SDFH* [[[lindex $load 0] getMaster] getName]]} { incr loads }
   }
   set direct [llength [[$enable getNet] getITerms]]
 }

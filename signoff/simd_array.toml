@@ -2,6 +2,9 @@
 include = "signoff/simd_array.limits.toml"
 design = "design.json"
 
+[vars]
+lane_pair_views = "build/lane_pair"
+
 [files]
 synth = "build/simd_array/1_synth.v"
 def = "build/simd_array/6_final.def"
@@ -16,12 +19,25 @@ name = "shift"
 sdc = ["constraints/simd_array_shift.sdc"]
 
 # Budgets of the ports that the specification's table leaves out: hresetn is
-# an AHB input, and the scan ports take the op link's budget (chain 71 the
+# an AHB input, and the scan ports take the op link's budget (chain 73 the
 # AHB one, which is looser).
 [[timing.port]]
 name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 1.111]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks and the asynchronous core reset take the same driver as the rest.
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -47,12 +63,13 @@ name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
 # The partition's views come from its own layout: its abstract, its GDS and a
-# timing view for each corner, written one corner a session.
+# timing view for each corner, written one corner a session. Before the
+# partition is routed, -D lane_pair_views=FOLDER points them elsewhere.
 [[macro]]
 name = "lane_pair"
-lef = "build/lane_pair/lane_pair.lef"
-gds = "build/lane_pair/6_final.gds"
-lib = { slow = "build/lane_pair/lane_pair_ss.lib", fast = "build/lane_pair/lane_pair_ff.lib" }
+lef = "$lane_pair_views/lane_pair.lef"
+gds = "$lane_pair_views/6_final.gds"
+lib = { slow = "$lane_pair_views/lane_pair_ss.lib", typical = "$lane_pair_views/lane_pair_tt.lib", fast = "$lane_pair_views/lane_pair_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

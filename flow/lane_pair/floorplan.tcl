@@ -13,7 +13,6 @@ link_design lane_pair
 read_sdc_strict $::env(SDC)
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
 # Core size
@@ -134,18 +133,16 @@ proc bits_between {pattern low high} {
 
 place_pin -pin_name clk -layer $bus_pin_layer -location [list [expr {$width / 2}] 0] -force_to_die_boundary
 
-set slot_pitch 0.096
-set slot_base 0.492
 foreach side {west east} x [list 0 $width] groups {{nb_lo_in nb_lo_out} {nb_hi_out nb_hi_in}} {
   set slot 0
   foreach group $groups {
     foreach name [bus_bits "$group\[*\]"] {
       place_pin -pin_name $name -layer $side_pin_layer -force_to_die_boundary \
-        -location [list $x [expr {$slot_base + $slot * $slot_pitch}]]
+        -location [list $x [expr {$neighbor_pin_base + $slot * $neighbor_pin_pitch}]]
       incr slot
     }
   }
-  if {$slot_base + $slot * $slot_pitch > $neighbor_pin_reach} { error "floorplan: neighbor pins reach past $neighbor_pin_reach um" }
+  if {$neighbor_pin_base + $slot * $neighbor_pin_pitch > $neighbor_pin_reach} { error "floorplan: neighbor pins reach past $neighbor_pin_reach um" }
 }
 
 set lane_span [expr {0.3 * $width}]

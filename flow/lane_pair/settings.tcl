@@ -10,6 +10,8 @@ set tap_distance 25
 set bus_pin_layer M5
 set side_pin_layer M4
 set neighbor_pin_reach 10.0
+set neighbor_pin_pitch 0.096
+set neighbor_pin_base 0.492
 
 # power grid
 set rail_width 0.018

@@ -31,6 +31,7 @@ proc report_figures {} {
   set cells 0
   set fill 0
   set slvt 0
+  set cell_area 0.0
   set used_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -38,12 +39,15 @@ proc report_figures {} {
       incr fill
       continue
     }
-    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set used_area [expr {$used_area + $area}]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
     incr cells
+    set cell_area [expr {$cell_area + $area}]
     if {[string match *_SL [$master getName]]} { incr slvt }
   }
   puts [format "figure cells %d" $cells]
+  puts [format "figure cell_area_um2 %.1f" $cell_area]
   puts [format "figure fillers %d" $fill]
   puts [format "figure utilization_pct %.1f" [expr {100.0 * $used_area / $core_area}]]
   puts [format "figure slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
