@@ -643,9 +643,12 @@ straps goes straight into one.
    * - ``bc_valid``
      - in
      - a broadcast operation instance is on the bus
-   * - ``bc_op[63:0]``
+   * - ``bc_op[34:0]``
      - in
-     - the instance, with ``addr``, ``rd``, ``ra``, ``rb`` and ``rc`` already stepped by the issue unit; ``repeat``, ``stride`` and ``step`` are zero
+     - bits 34:0 of the instance (``opcode``, registers, ``bank``, ``addr``), with ``addr`` and the register numbers already stepped by the issue unit
+   * - ``bc_asel[2:0]``
+     - in
+     - the instance's ``asel``
    * - ``bc_scalar[31:0]``
      - in
      - its scalar

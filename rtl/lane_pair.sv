@@ -9,7 +9,8 @@ module lane_pair
   input  logic rst,
 
   input  logic bc_valid,
-  input  logic [63:0] bc_op,
+  input  logic [34:0] bc_op,
+  input  logic [2:0] bc_asel,
   input  logic [31:0] bc_scalar,
 
   input  logic io_valid,
@@ -57,7 +58,8 @@ module lane_pair
   end
 
   // broadcast input register
-  // Only the fields that a lane uses are kept. Repeat, stride and step arrive as zero.
+  // The bus carries only the fields that a lane uses: the issue unit has used up
+  // repeat, stride and step.
   logic bc_valid_q;
   logic bc_clk;
   logic [34:0] bc_fields_q;
@@ -79,8 +81,8 @@ module lane_pair
   end
 
   always_ff @(posedge bc_clk) begin
-    bc_fields_q <= bc_op[34:0];
-    bc_asel_q <= bc_op[F_ASEL_LO +: 3];
+    bc_fields_q <= bc_op;
+    bc_asel_q <= bc_asel;
     bc_scalar_q <= bc_scalar;
   end
 

@@ -477,7 +477,8 @@ module simd_array
 
   // partition side of the buses
   logic [NUM_PARTS-1:0] part_bc_valid;
-  logic [NUM_PARTS-1:0][63:0] part_bc_op;
+  logic [NUM_PARTS-1:0][34:0] part_bc_op;
+  logic [NUM_PARTS-1:0][2:0] part_bc_asel;
   logic [NUM_PARTS-1:0][31:0] part_bc_scalar;
   logic [NUM_PARTS-1:0] part_io_valid;
   logic [NUM_PARTS-1:0] part_io_write;
@@ -503,7 +504,8 @@ module simd_array
 
     assign part_bc_valid[p] = (GROUP == 0) ? bc_east_valid : bc_west_valid;
     assign bc_word = (GROUP == 0) ? bc_east_data : bc_west_data;
-    assign part_bc_op[p] = {6'd0, bc_word[37:35], 20'd0, bc_word[34:0]};
+    assign part_bc_op[p] = bc_word[34:0];
+    assign part_bc_asel[p] = bc_word[37:35];
     assign part_bc_scalar[p] = bc_word[BC_BITS-1:38];
 
     assign part_io_valid[p] = iq_group_valid[GROUP];
@@ -533,6 +535,7 @@ module simd_array
     .rst(part_rst),
     .bc_valid(part_bc_valid[0]),
     .bc_op(part_bc_op[0]),
+    .bc_asel(part_bc_asel[0]),
     .bc_scalar(part_bc_scalar[0]),
     .io_valid(part_io_valid[0]),
     .io_write(part_io_write[0]),
@@ -564,6 +567,7 @@ module simd_array
     .rst(part_rst),
     .bc_valid(part_bc_valid[1]),
     .bc_op(part_bc_op[1]),
+    .bc_asel(part_bc_asel[1]),
     .bc_scalar(part_bc_scalar[1]),
     .io_valid(part_io_valid[1]),
     .io_write(part_io_write[1]),
@@ -595,6 +599,7 @@ module simd_array
     .rst(part_rst),
     .bc_valid(part_bc_valid[2]),
     .bc_op(part_bc_op[2]),
+    .bc_asel(part_bc_asel[2]),
     .bc_scalar(part_bc_scalar[2]),
     .io_valid(part_io_valid[2]),
     .io_write(part_io_write[2]),
@@ -626,6 +631,7 @@ module simd_array
     .rst(part_rst),
     .bc_valid(part_bc_valid[3]),
     .bc_op(part_bc_op[3]),
+    .bc_asel(part_bc_asel[3]),
     .bc_scalar(part_bc_scalar[3]),
     .io_valid(part_io_valid[3]),
     .io_write(part_io_write[3]),
@@ -657,6 +663,7 @@ module simd_array
     .rst(part_rst),
     .bc_valid(part_bc_valid[4]),
     .bc_op(part_bc_op[4]),
+    .bc_asel(part_bc_asel[4]),
     .bc_scalar(part_bc_scalar[4]),
     .io_valid(part_io_valid[4]),
     .io_write(part_io_write[4]),
@@ -688,6 +695,7 @@ module simd_array
     .rst(part_rst),
     .bc_valid(part_bc_valid[5]),
     .bc_op(part_bc_op[5]),
+    .bc_asel(part_bc_asel[5]),
     .bc_scalar(part_bc_scalar[5]),
     .io_valid(part_io_valid[5]),
     .io_write(part_io_write[5]),
@@ -719,6 +727,7 @@ module simd_array
     .rst(part_rst),
     .bc_valid(part_bc_valid[6]),
     .bc_op(part_bc_op[6]),
+    .bc_asel(part_bc_asel[6]),
     .bc_scalar(part_bc_scalar[6]),
     .io_valid(part_io_valid[6]),
     .io_write(part_io_write[6]),
@@ -750,6 +759,7 @@ module simd_array
     .rst(part_rst),
     .bc_valid(part_bc_valid[7]),
     .bc_op(part_bc_op[7]),
+    .bc_asel(part_bc_asel[7]),
     .bc_scalar(part_bc_scalar[7]),
     .io_valid(part_io_valid[7]),
     .io_write(part_io_write[7]),
