@@ -55,3 +55,57 @@ partitions' or the taps'.
      - 0
      - 17,253
      - 4,813
+   * - ``2026-12-20-lane-pair-first-routing`` (first clock tree)
+     - ``lane_pair``
+     - clock tree, SRAM clocks hung on a leaf
+     - 0.6
+     - 0
+     - -15.8
+     - not routed
+     - not routed
+     - 3,807
+   * - ``2026-12-20-lane-pair-first-routing`` (no column gap)
+     - ``lane_pair``
+     - detailed route
+     - 32.6 (global route)
+     - 0
+     - 7.3 (global route)
+     - 0 (10 gcell edges over the adjusted capacity, none over the full)
+     - 2
+     - 3,632
+   * - ``2026-12-20-lane-pair-first-routing`` (global route)
+     - ``lane_pair``
+     - global route, after repair
+     - 26.1
+     - 0
+     - 7.7
+     - 0 (17 gcell edges over the adjusted capacity, none over the full)
+     - not routed
+     - 3,598
+   * - ``2026-12-20-lane-pair-first-routing`` (final)
+     - ``lane_pair``
+     - final database, extracted
+     - 37.7
+     - 0
+     - 10.7
+     - 0
+     - 0
+     - 3,629
+   * - ``2026-12-20-lane-pair-first-routing`` (first sign-off)
+     - ``lane_pair``
+     - sign-off, failed on port buffers and unread inputs
+     - 47.9
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 3,605
+   * - ``2026-12-20-lane-pair-first-routing`` (sign-off)
+     - ``lane_pair``
+     - sign-off, failed on unread inputs only
+     - 45.4
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - 3,629

@@ -11,7 +11,6 @@ set port_buffer BUFx2_ASAP7_75t_L
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set sram_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 30
 set clock_wire_layer M5
 set clock_layers M2-M5

@@ -18,9 +18,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # lowest pin (rd_out[0]) then lies 0.048 um above the lower macro's M4
 # obstruction, where the wide-metal spacing asks for 0.072 um, so the router
 # leaves a marker at every column. The lower SRAM moves down by one period of
-# its M4 supply bars (0.768 um): the grid's M4-M5 vias then land on bars of
-# their own net again, and the top row of them stays in the new gap. Rows end
-# 1 um below the column, so no cell is in the way.
+# its M4 supply bars (0.768 um), so the grid's M4-M5 vias land on bars of
+# their own net again. Only the vias of the old top bar row are left on the
+# obstruction or in the gap, and they are removed. Rows end 1 um below the
+# column, so no cell is in the way.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set columns {}
@@ -38,7 +39,7 @@ dict for {x stack} $columns {
     $lower setLocation $lower_x [expr {$lower_y - round($sram_bar_period * $dbu)}]
     $lower setPlacementStatus FIRM
 
-    # Vias of the top bar row now sit on the macro's obstruction or in the gap
+    # Vias of the old top bar row
     set box [$lower getBBox]
     set removed 0
     foreach net {VDD VSS} {

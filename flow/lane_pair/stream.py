@@ -51,6 +51,9 @@ if vias == 0:
     print("stream: the layout has no vias")
     faults += 1
 
-result.write(out)
+# No timestamps, so the same DEF always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"stream: wrote {out}")
 sys.exit(1 if faults else 0)
