@@ -802,6 +802,34 @@ def predication(prog):
     prog.op(RIMAX, asel=ASEL_LANE)
     prog.op(ENDWHERE)
 
+    # Each store takes fresh data, so that a write in an inactive lane shows in the
+    # scatter. The bank 0 rows still hold the gathered image.
+    prog.note("stores leave inactive lanes' rows alone, in both banks and with any asel")
+    prog.op(MOV, rd=17, asel=ASEL_LANE)
+    bank0_rows = iter(range(96, 108))
+    bank1_rows = iter(range(44, 56))
+    asels = iter([ASEL_MEM, ASEL_REG, ASEL_MEM, ASEL_SCALAR, ASEL_MEM, ASEL_NEIGHBOR,
+                  ASEL_MEM, ASEL_LANE, ASEL_MEM, 5, ASEL_MEM, 7])
+    for block, condition in enumerate((2, 5, 3, 6, 4, 7)):
+        prog.op(MOV, 0x3E000000 | block << 12, rd=16, asel=ASEL_SCALAR)
+        prog.op(MOV, 0xBE000000 | block << 12, rd=18, asel=ASEL_SCALAR)
+        prog.op(WHERE, ra=condition)
+        for data in (16, 18):
+            if data == 18:
+                prog.op(ELSEWHERE)
+            prog.op(STORE, bank=0, addr=2 * next(bank0_rows) + (block & 1), ra=data, rb=17,
+                    asel=next(asels))
+            prog.op(STORE, bank=1, addr=2 * next(bank1_rows) + (data == 18), ra=17, rb=data,
+                    asel=ASEL_MEM)
+        prog.op(ENDWHERE)
+    prog.op(WHERE, ra=2)
+    prog.op(ELSEWHERE)
+    prog.op(STORE, bank=0, addr=2 * 108, stride=2, repeat=3, ra=16, rb=17, asel=ASEL_MEM,
+            step=STEP_RA)
+    prog.op(ENDWHERE)
+    prog.op(RELEASE, bank=0)
+    prog.scatter(0, 96, 16, 8)
+
     prog.dump_registers(1, 64)
     prog.op(RELEASE, bank=1)
     prog.scatter(1, 0, 16, 40, stride=0x120)

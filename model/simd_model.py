@@ -197,9 +197,8 @@ class Op:
             raise ModelError("reserved op bits set: %016x" % word)
 
     def is_memory(self):
-        if self.opcode == STORE:
-            return True
-        return self.asel == ASEL_MEM and self.opcode in READS_A
+        # asel = 2 makes any op wait for its bank, even one that reads no operand a
+        return self.opcode == STORE or self.asel == ASEL_MEM
 
     def instances(self):
         """(rd, ra, rb, rc, addr) of every issued instance."""

@@ -354,6 +354,15 @@ def test_transfers(tally):
     tally.check(not system.ops, "STORE runs once the bank returns")
     tally.check(system.status() & sm.ST_OP_IDLE, "op_idle")
 
+    # asel = 2 holds an op that reads no operand a as well
+    system.sync()
+    system.push_op(op(sm.RELEASE, bank=0), 0)
+    system.push_op(op(sm.NOP, bank=0, asel=sm.ASEL_MEM), 0)
+    tally.check(len(system.ops) == 1, "NOP with asel = 2 on a released bank waits")
+    descriptor(0x1000, 0x10, 1, 8, 5, 0, 0, 1)
+    system.doorbell(False)
+    tally.check(not system.ops, "NOP runs once the bank returns")
+
     # scatter of row 4 lane pairs: only defined rows may go out
     system.sync()
     system.push_op(op(sm.RELEASE, bank=0), 0)
