@@ -20,7 +20,7 @@ LP := build/lane_pair
 TOP := build/simd_array
 FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk
 
-.PHONY: all lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
+.PHONY: all pictures lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
         equivalence early signoff-design unit tools-present ci clean FORCE
 
 all: lane_pair
@@ -153,6 +153,11 @@ clean:
 	rm -rf $(LP) $(TOP) build/tests
 
 FORCE:
+
+# Small layout picture of the routed partition for the documents
+pictures: doc/images/lane_pair.png
+doc/images/lane_pair.png: $(LP)/6_final.def flow/image.tcl
+	DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LP)/picture.log 2>&1
 
 # Back end of the partition and the top level
 include flow/backend.mk

@@ -6,15 +6,15 @@ lane_pair,bench_handover_cycles,1
 lane_pair,bench_op_to_result_cycles,14
 lane_pair,bench_workload_from_ns,1700.9
 lane_pair,bench_workload_to_ns,20903.5
-lane_pair,cell_area_um2,3628.67
+lane_pair,cell_area_um2,3640.82
 lane_pair,core_area_um2,8734
 lane_pair,die_area_um2,8734
 lane_pair,excepted_endpoints,0
 lane_pair,exceptions,2
-lane_pair,hold_slack_ns,0.010562
+lane_pair,hold_slack_ns,0.009985
 lane_pair,period_ns,1.111
-lane_pair,power_mw,31.7204
-lane_pair,setup_slack_ns,0.045388
-lane_pair,synth_cells,19610
+lane_pair,power_mw,31.7173
+lane_pair,setup_slack_ns,0.049552
+lane_pair,synth_cells,19708
 lane_pair,timed_endpoints,18274
-lane_pair,wire_length_um,155026
+lane_pair,wire_length_um,157335
