@@ -162,3 +162,4 @@ doc/images/lane_pair.png: $(LP)/6_final.def flow/image.tcl
 # Back end of the partition and the top level
 include flow/backend.mk
 include flow/top.mk
+include flow/checks.mk

@@ -1,0 +1,124 @@
+# The project's own sign-off checks on the final netlists and reports. Each
+# prints PASS or FAIL and its figures, and fails when it cannot run. Each
+# NAME-bad target shows the check failing on a small bad input.
+
+CHECKS := build/checks
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+SRAM_MODEL := rtl/macros/fakeram7_128x64.sv
+PARTITION_NETLIST := $(LP)/6_final.v
+TOP_FINAL_NETLIST := $(TOP)/6_final.v
+TOP_SYNTH_NETLIST := $(TOP)/1_synth.v
+
+.PHONY: checks scan-shift scan-shift-bad reset-x reset-x-bad latency-netlist latency-netlist-bad \
+        slvt-share slvt-share-bad ir-split ir-split-bad port-skew port-skew-bad
+
+checks: scan-shift reset-x latency-netlist slvt-share ir-split port-skew
+
+# Cell models from the kit's typical Liberty, with the clock gates and the
+# physical cells that Liberty leaves out
+$(CELL_MODELS): scripts/cell_models.py $(filter-out $(SRAM_LIB),$(LIBS_TT)) $(CELL_LEFS)
+	python3 scripts/cell_models.py $@ $(CELL_LEFS) -- $(filter-out $(SRAM_LIB),$(LIBS_TT))
+
+# Scan shift through every chain of both levels
+SCAN_MODELS = CELL_MODELS=$(CELL_MODELS) SRAM_MODEL=$(SRAM_MODEL)
+
+scan-shift: $(CELL_MODELS)
+	@status=0; \
+	$(SCAN_MODELS) PARTITION_NETLIST=$(PARTITION_NETLIST) bash scripts/scan_shift.sh lane_pair $(CHECKS)/scan || status=1; \
+	$(SCAN_MODELS) PARTITION_NETLIST=$(PARTITION_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	  bash scripts/scan_shift.sh simd_array $(CHECKS)/scan || status=1; \
+	exit $$status
+
+# A partition of eight three-flop chains in which one flop of chain 5 has its
+# scan enable tied low
+scan-shift-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	@if $(SCAN_MODELS) PARTITION_NETLIST=tests/cases/bad_scan_lane_pair.v \
+	    bash scripts/scan_shift.sh lane_pair $(CHECKS)/scan_bad > $(CHECKS)/scan_bad.log 2>&1; then \
+	  cat $(CHECKS)/scan_bad.log; echo "scan-shift passed a chain with a flop that does not shift"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS)/scan_bad.log
+	@echo "scan-shift refused tests/cases/bad_scan_lane_pair.v, as it must"
+
+# Control outputs known after reset, from an all-X start: the top's RTL and
+# the partition's final netlist
+reset-x: $(CELL_MODELS)
+	@status=0; \
+	python3 scripts/reset_x.py simd_array $(CHECKS)/reset_x/simd_array.log $(TOP_RTL) $(SRAM_MODEL) \
+	  tb/cells/ICGx2_ASAP7_75t_L.sv || status=1; \
+	python3 scripts/reset_x.py lane_pair $(CHECKS)/reset_x/lane_pair.log $(CELL_MODELS) $(SRAM_MODEL) \
+	  $(PARTITION_NETLIST) -DRESET_X_PARTITION || status=1; \
+	exit $$status
+
+# A partition whose red_valid register holds its value through reset
+reset-x-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/reset_x.py lane_pair $(CHECKS)/reset_x_bad/lane_pair.log $(CELL_MODELS) \
+	    tests/cases/bad_reset_lane_pair.v -DRESET_X_PARTITION > $(CHECKS)/reset_x_bad.log 2>&1; then \
+	  cat $(CHECKS)/reset_x_bad.log; echo "reset-x passed a red_valid that no reset reaches"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS)/reset_x_bad.log
+	@echo "reset-x refused tests/cases/bad_reset_lane_pair.v, as it must"
+
+# Broadcast and reduction latency on the netlists
+LATENCY_NETLISTS = TOP_FINAL=$(TOP_FINAL_NETLIST) TOP_SYNTH=$(TOP_SYNTH_NETLIST) PARTITION_NETLIST=$(PARTITION_NETLIST) \
+  CELL_MODELS=$(CELL_MODELS) SRAM_MODEL=$(SRAM_MODEL)
+
+latency-netlist: $(CELL_MODELS)
+	@$(LATENCY_NETLISTS) OUT=$(CHECKS)/latency bash scripts/latency_netlist.sh
+
+# The same netlists with the odd lanes' decode register read one stage late
+latency-netlist-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	@if $(LATENCY_NETLISTS) OUT=$(CHECKS)/latency_bad NAMES=tests/cases/bad_latency_names.sv \
+	    bash scripts/latency_netlist.sh > $(CHECKS)/latency_bad.log 2>&1; then \
+	  cat $(CHECKS)/latency_bad.log; echo "latency-netlist passed lanes that decode in different cycles"; exit 1; fi
+	@grep -E 'decodes in cycle' $(CHECKS)/latency_bad.log | head -3
+	@echo "latency-netlist refused tests/cases/bad_latency_names.sv, as it must"
+
+# SLVT share against the limit, and the partition's utilization
+SLVT_LAYOUTS = PARTITION_DEF=$(LP)/6_final.def TOP_DEF=$(TOP)/6_final.def LEFS="$(LEFS)" PARTITION_LEF=$(PARTITION_LEF)
+
+slvt-share:
+	@$(SLVT_LAYOUTS) OUT=$(CHECKS)/slvt bash scripts/slvt_share.sh
+
+# A partition layout in which every second logic cell is SLVT
+slvt-share-bad:
+	@mkdir -p $(CHECKS)
+	@if $(SLVT_LAYOUTS) PARTITION_DEF=tests/cases/bad_slvt_lane_pair.def OUT=$(CHECKS)/slvt_bad \
+	    bash scripts/slvt_share.sh > $(CHECKS)/slvt_bad.log 2>&1; then \
+	  cat $(CHECKS)/slvt_bad.log; echo "slvt-share passed a partition of 50% SLVT cells"; exit 1; fi
+	@grep -E '^FAIL slvt-share lane_pair' $(CHECKS)/slvt_bad.log
+	@echo "slvt-share refused tests/cases/bad_slvt_lane_pair.def, as it must"
+
+# Static IR drop shared between the levels, from both sign-off reports
+SIGNOFF_REPORTS := build/signoff/lane_pair/report.json build/signoff/simd_array/report.json
+
+ir-split:
+	@python3 scripts/ir_split.py $(SIGNOFF_REPORTS)
+
+# A partition drop of 0.71%, over its 0.6% share, with a top drop of 2.35%
+ir-split-bad:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/ir_split.py tests/cases/bad_ir_split/lane_pair.json tests/cases/bad_ir_split/simd_array.json \
+	    > $(CHECKS)/ir_split_bad.log 2>&1; then \
+	  cat $(CHECKS)/ir_split_bad.log; echo "ir-split passed a partition drop over its share"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS)/ir_split_bad.log
+	@echo "ir-split refused tests/cases/bad_ir_split, as it must"
+
+# Skew at port registers and across the partition boundary
+TOP_SIGNOFF_SPEF := build/signoff/simd_array/parasitics/SS.spef
+SKEW_INPUTS = DEF=$(TOP)/6_final.def LEFS="$(LEFS) $(PARTITION_LEF)" LIBS="$(filter-out $(SRAM_LIB),$(LIBS_SS))" \
+  PARTITION_LIB=$(LP)/lane_pair_ss.lib SDC="constraints/simd_array_func.sdc" SPEF=$(TOP_SIGNOFF_SPEF)
+
+port-skew:
+	@$(SKEW_INPUTS) PARTITION_REPORT=build/signoff/lane_pair/report.json TOP_REPORT=build/signoff/simd_array/report.json \
+	  OUT=$(CHECKS)/skew bash scripts/port_skew.sh
+
+# A partition view without its insertion delay, and reports without skew figures
+port-skew-bad:
+	@mkdir -p $(CHECKS)
+	@if $(SKEW_INPUTS) PARTITION_LIB=tests/cases/bad_skew/lane_pair_ss.lib PARTITION_REPORT=tests/cases/bad_skew/lane_pair.json \
+	    TOP_REPORT=tests/cases/bad_skew/simd_array.json OUT=$(CHECKS)/skew_bad bash scripts/port_skew.sh \
+	    > $(CHECKS)/skew_bad.log 2>&1; then \
+	  cat $(CHECKS)/skew_bad.log; echo "port-skew passed without the skew figures"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS)/skew_bad.log
+	@echo "port-skew refused tests/cases/bad_skew, as it must"
