@@ -8,7 +8,11 @@ failed only because a pending row for unread broadcast bits no longer had
 anything under it: those bits had been removed from the partition's port in
 the RTL, so the row was deleted.
 
-The check verdicts, as printed::
+The run was repeated on commit ``f0a106c``, whose only RTL change is the
+bank-conflict assertion's reset condition (the netlist and GDS came out
+byte-identical), and gave SIGNOFF PASS again with the same figures.
+
+The check verdicts of the first passing run, as printed::
 
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s

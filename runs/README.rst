@@ -109,3 +109,57 @@ partitions' or the taps'.
      - 0
      - 0
      - 3,629
+   * - ``2026-12-20-top-routing-closure`` (clipped abstract)
+     - ``simd_array``
+     - detailed route, earlier netlist
+     - 20.4 (global route)
+     - 0
+     - 10.4 (global route)
+     - 0
+     - 2
+     - 4,576
+   * - ``2026-12-20-top-routing-closure`` (M8 at 2.8 um)
+     - ``simd_array``
+     - detailed route, earlier netlist
+     - -61.2 (global route)
+     - -727
+     - 10.3 (global route)
+     - 0
+     - 96
+     - 4,418
+   * - ``2026-12-20-top-routing-closure`` (placement)
+     - ``simd_array``
+     - placement
+     - -226.2
+     - -3,013
+     - -7.3
+     - not routed
+     - not routed
+     - 3,794
+   * - ``2026-12-20-top-routing-closure`` (clock tree)
+     - ``simd_array``
+     - clock tree, gated branches balanced
+     - 6.0
+     - 0
+     - 10.0
+     - not routed
+     - not routed
+     - 3,964
+   * - ``2026-12-20-top-routing-closure`` (global route)
+     - ``simd_array``
+     - global route, before repair
+     - -112.9
+     - -2,118
+     - -3.1
+     - 0 (3,118 gcell edges over the adjusted capacity, none over the full)
+     - not routed
+     - 3,964
+   * - ``2026-12-20-top-routing-closure`` (detailed route)
+     - ``simd_array``
+     - detailed route, repaired on extracted wires
+     - 14.7
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 4,301
