@@ -11,13 +11,13 @@ M6 (horizontal) and M7 (vertical). M8 and M9 carry the supply mesh only. No
 bus passes through a partition.
 
 The figures below were measured with ``flow/simd_array/bus_report.tcl`` on
-the database behind the clock tree (``build/simd_array/4_cts.odb``), with the
-partitions' routed timing views and wires estimated from the placement, at
-the slow corner. They are estimates until the routed top is extracted. A
-length is the Manhattan distance between the centres of the sending
-registers or pins and the receiving ones. A slack is the worst setup slack
-of the hop's endpoints; at a partition pin it includes the partition's own
-side of the path, as its timing view gives it.
+the routed top (``build/simd_array/6_final.odb``), extracted with the kit's
+rules, with the partitions' routed timing views. A length is the Manhattan
+distance between the centres of the sending registers or pins and the
+receiving ones. A slack is the worst setup slack of the hop's endpoints over
+the slow and fast corners; at a partition pin it includes the partition's
+own side of the path, as its timing view gives it. These are the layout
+flow's figures; the sign-off figures of the top are in ``runs/``.
 
 Floorplan
 ---------
@@ -44,7 +44,17 @@ The top row holds P0 to P5 from right to left, mirrored left to right (DEF
 FN). The bottom row holds P6 and P7 from the left, mirrored top to bottom
 (DEF FS), and the hub takes the third bottom site. The AXI pins lie on the
 hub's east edge on M4 and M6, and all other ports on the arm's south edge
-within 36 um of the inner corner on M5 and M7.
+within 36 um of the inner corner on M5 and M7. Every port stands 0.1 um
+inside the notch's edge, because the router takes the notch as an
+obstruction, so the controller tile's wires must reach 0.1 um into the L.
+
+The top reads its own copy of the partition's abstract, with the
+obstructions clipped to the outline. The partition's supply rails and
+straps reach 23 nm past its south edge, and the abstract's obstruction
+covered that strip below the bus pins, so no wire could reach a pin on M5
+from the spine. The M8 straps keep at least 1.3 um from both pin edges for
+the same reason: their stacks down to M5 would stand between the spine and
+the pins.
 
 Stations and nodes
 ------------------
@@ -100,50 +110,50 @@ partitions see the same latency.
      - request (um / ps)
      - scatter (um / ps)
    * - hub to east station
-     - 161 / 460
-     - 202 / 496
-     - 205 / 225
+     - 160 / 772
+     - 205 / 751
+     - 208 / 548
    * - hub to west station
-     - 113 / 447
-     - 209 / 441
-     - 102 / 225
+     - 114 / 796
+     - 209 / 773
+     - 103 / 548
    * - east station and P0
-     - 109 / 565
-     - 105 / 454
-     - 91 / 679
+     - 114 / 784
+     - 104 / 749
+     - 89 / 673
    * - east station and P1
-     - 21 / 639
-     - 17 / 584
-     - 8 / 783
+     - 26 / 808
+     - 16 / 770
+     - 9 / 713
    * - east station and P2
-     - 76 / 631
-     - 84 / 591
-     - 96 / 666
+     - 72 / 795
+     - 85 / 769
+     - 97 / 628
    * - west station and P3
-     - 103 / 649
-     - 102 / 613
-     - 119 / 515
+     - 104 / 780
+     - 100 / 791
+     - 118 / 516
    * - west station and P4
-     - 15 / 699
-     - 14 / 696
-     - 31 / 646
+     - 16 / 800
+     - 13 / 810
+     - 30 / 529
    * - west station and P5
-     - 86 / 577
-     - 84 / 589
-     - 69 / 640
+     - 84 / 780
+     - 85 / 786
+     - 70 / 528
    * - west station and P6
-     - 93 / 576
-     - 85 / 599
-     - 66 / 624
+     - 94 / 780
+     - 86 / 786
+     - 65 / 532
    * - west station and P7
-     - 6 / 718
-     - 14 / 728
-     - 31 / 718
+     - 6 / 823
+     - 14 / 810
+     - 32 / 548
 
-Every hop of these three buses has more than 200 ps of slack, so neither
-needs the spare broadcast cycle. The scatter hop into the hub is the
-tightest at 225 ps, because the hub station ORs the two groups before its
-register.
+Every hop of these three buses has more than 500 ps of slack after routing,
+so neither needs the spare broadcast cycle. The scatter hops are the
+tightest (516 ps from P3 into the west station, 548 ps into the hub),
+because each station ORs its partitions' words before its register.
 
 Reduction tree
 --------------
@@ -156,36 +166,35 @@ Reduction tree
      - slack (ps)
    * - P0, P1 to pair node 0
      - 60, 41
-     - 129, 116
+     - 200, 206
    * - P2, P3 to pair node 1
-     - 73, 60
-     - 58, 129
+     - 70, 58
+     - 190, 176
    * - P4, P5 to pair node 2
      - 56, 46
-     - 104, 60
+     - 150, 161
    * - P6, P7 to pair node 3
-     - 61, 43
-     - 126, 100
+     - 62, 43
+     - 144, 153
    * - pair node 0 to quad node 0
-     - 178
-     - 45
+     - 176
+     - 243
    * - pair node 1 to quad node 0
-     - 14
-     - 45
+     - 15
+     - 243
    * - pair nodes 2, 3 to quad node 1
      - 113, 91
-     - -1
+     - 144
    * - quad nodes to root
-     - 33
-     - -2
+     - 30
+     - 142
 
 Each node compares or adds after its input wire, so a node's slack is set
-by its 32-bit compare and add rather than by the wire. The quad node of P4
-to P7 and the root miss by 1 to 2 ps on estimated wires and are left to the
-repair behind the tree. On global routes the quad node of P0 to P3 read
--153 ps before repair, from the 178 um wire of pair node 0 at the far end
-of the arm. If that does not close after routing, the next step is one of
-the three spare reduction cycles as a station on that wire.
+by its 32-bit compare and add rather than by the wire. The root is the
+tightest hop at 142 ps. The 176 um wire from pair node 0 at the far end of
+the arm, which read -153 ps on global routes before repair in the first
+layout, meets with 243 ps once repaired and routed, so none of the three
+spare reduction cycles is spent on a station.
 
 Neighbor chain
 --------------
@@ -198,12 +207,54 @@ Neighbor chain
      - slack (ps)
    * - P0 to P1 through P4 to P5 (top row)
      - 10.0 each
-     - 632 to 665
+     - 724 to 730
    * - P5 to P6 (corner at the L's left end)
      - 14.8
-     - 650
+     - 727
    * - P6 to P7
      - 10.0
-     - 666
+     - 729
 
 The corner hop is a plain wire between facing pins, as the other hops are.
+
+Layers
+------
+
+The last hop of each bus, from its station or node to the partition pins,
+was measured on the routed top as the share of its wire on each layer. The
+pins are on M5 (bus pins) and M4 (neighbor pins), and the stretches along
+the spine and over the partitions run on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - wire (um)
+     - M2 to M4
+     - M5
+     - M6
+     - M7
+   * - broadcast
+     - 37,334
+     - 30%
+     - 8%
+     - 42%
+     - 21%
+   * - request and scatter
+     - 114,154
+     - 30%
+     - 8%
+     - 39%
+     - 23%
+   * - reduction
+     - 8,378
+     - 23%
+     - 13%
+     - 41%
+     - 24%
+   * - neighbor
+     - 5,640
+     - 66%
+     - 13%
+     - 14%
+     - 7%

@@ -4,7 +4,7 @@
 
 TOP_SDC := constraints/simd_array.sdc constraints/simd_array_crossings.sdc
 TOP_FLOW := flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_COMMON) flow/top.mk
-PARTITION_LEF := $(LP)/lane_pair.lef
+PARTITION_LEF := $(TOP)/lane_pair.lef
 PARTITION_GDS := $(LP)/6_final.gds
 
 # The partition's timing views come once it has a clock tree. Until then the
@@ -17,7 +17,7 @@ TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB="$(PARTITION_LIB_SS)" P
 # Detailed routing is the one stage that runs on 8 threads.
 ROUTE_THREADS := 8
 
-.PHONY: top-floorplan top-place top-cts top-route top-final top-image top-bumps top-signoff top-flat-timing \
+.PHONY: top-floorplan top-place top-cts top-route top-final top-image top-picture top-bumps top-signoff top-flat-timing \
         top-flat-timing-bad
 
 top-floorplan: $(TOP)/2_pdn.odb
@@ -25,6 +25,19 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.gds
+
+# The partition's abstract with its obstructions clipped to the outline, so
+# that the bus pins on its edge can be reached from the spine
+$(PARTITION_LEF): $(LP)/lane_pair.lef flow/simd_array/partition_abstract.py
+	@mkdir -p $(@D)
+	python3 flow/simd_array/partition_abstract.py $< $@
+
+# The partition's typical timing view, for the power and clock slew of the
+# top's sign-off
+$(TOP)/lane_pair_tt.lib: $(LP)/6_final.odb $(LP)/6_final.spef $(LP)/views.sdc flow/simd_array/partition_typical.tcl
+	@mkdir -p $(@D)
+	FINAL=$(LP)/6_final.odb SPEF=$(LP)/6_final.spef SDC=$(LP)/views.sdc OUT=$@ \
+	  $(call layout,flow/simd_array/partition_typical.tcl,$(TOP)/lane_pair_tt.log)
 
 # floorplan: L outline, partition sites, regions, pins, ties, scan swap
 $(TOP)/2_floorplan.key: $(TOP)/1_synth.v $(PARTITION_LEF) $(PARTITION_LIB_SS) $(TOP_SDC) flow/simd_array/floorplan.tcl \
@@ -86,14 +99,23 @@ $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/simd_array/stream.py
 	$(call timed,stream,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< \
-	  -rd lefs="$(LEFS) $(PARTITION_LEF)" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PARTITION_GDS)" \
+	  -rd lefs="$(LEFS) $(abspath $(PARTITION_LEF))" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PARTITION_GDS)" \
+	  -rd black_boxes='fakeram7_.*' -rd partition=lane_pair -rd partitions=8 \
 	  -rd top=simd_array -rd out=$@ -r flow/simd_array/stream.py > $(TOP)/6_final_stream.log 2>&1)
+	@grep '^stream' $(TOP)/6_final_stream.log
 
 # Pictures of the floorplan with its grid hidden, and of the placement
 top-image: $(TOP)/2_floorplan.png $(TOP)/3_place.png
 $(TOP)/%.png: $(TOP)/%.def flow/image.tcl
 	DEF=$< LEFS="$(LEFS) $(PARTITION_LEF)" IMAGE=$@ IMAGE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/image.tcl > $(TOP)/$*_image.log 2>&1
+
+# Picture of the whole routed L for the documents, about 800 pixels wide
+top-picture: doc/images/simd_array.png
+doc/images/simd_array.png: $(TOP)/6_final.def $(PARTITION_LEF) flow/image.tcl
+	@mkdir -p $(@D)
+	DEF=$< LEFS="$(LEFS) $(PARTITION_LEF)" IMAGE=$@ IMAGE_RESOLUTION=0.66 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/image.tcl > $(TOP)/6_final_image.log 2>&1
 
 $(TOP)/2_floorplan.def: $(TOP)/2_floorplan.odb
 $(TOP)/2_pdn.def: $(TOP)/2_pdn.odb
@@ -104,7 +126,7 @@ top-bumps: $(TOP)/power_sources.toml
 $(TOP)/power_sources.toml: $(TOP)/2_pdn.odb $(LP)/2_floorplan.def flow/simd_array/bumps.tcl flow/simd_array/settings.tcl
 	GRID=$< PARTITION_DEF=$(LP)/2_floorplan.def OUT=$@ $(call layout,flow/simd_array/bumps.tcl,$(TOP)/bumps.log)
 
-top-signoff: $(TOP)/6_final.gds
+top-signoff: $(TOP)/6_final.gds $(TOP)/lane_pair_tt.lib
 	signoff run signoff/simd_array.toml -j 8 --out build/signoff/simd_array
 
 # Flat timing of the top and its eight partitions from both levels' sign-off

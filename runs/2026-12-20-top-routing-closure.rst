@@ -59,7 +59,7 @@ Fixes
 * The M8 straps moved from an offset of 2.0 um to 4.6 um. At 2.0 the grid
   added a power strap along the die's lower edge for the margin rows under
   P6 and P7, 0.73 um from the first ground strap, where wide M8 needs 1 um.
-  At 2.8 that was gone, but a VDD strap then ran along the top row's pin
+  At 2.8 the spacing held, but a VDD strap then ran along the top row's pin
   edge, and its stacks blocked the pin beside each M5 strap of the spine
   (96 markers). The pin edges lie on the mesh pitch of 10.8 um, so 4.6
   keeps every M8 strap at least 1.3 um from them.
@@ -147,12 +147,104 @@ apart (-26.7 ns), and a limit of 63 ps left them 128 ps apart (-11.3 ns).
 The stage now tries both limits on the placed design, takes each back
 (``begin_trial``, ``end_trial -undo``) and builds the better one again. A
 tree built over an earlier one comes out differently, so the trials must
-start from the placement. Setting the clock wires to M6 changed nothing,
+start from the placement. Even so the rebuilt tree is not the trial's: in
+the final run the trial of 30 ps missed hold by -17.0 ns in total and its
+rebuild by -27.0 ns, still well ahead of the 63 ps trial (-71.2 ns). Setting the clock wires to M6 changed nothing,
 since the trunks are priced by the layers they will be routed on.
+
+What the first sign-off run found
+---------------------------------
+
+The first whole run (on the routed top with 0 router markers) failed on
+faults of the layout flow, each fixed before the next run:
+
+* ``lvs``: ``u_part0 (lane_pair) is not at its place in the GDS`` for all
+  eight partitions. The stream named the top's copy of the abstract by a
+  relative path, which KLayout takes from the DEF's folder, so the macro was
+  a dummy (``Macro not found in LEF file: lane_pair - creating dummy
+  macro``) and every mirrored partition landed one width away. The path is
+  absolute now, and the stream fails when a partition lies outside the die.
+* ``parasitics``, ``power`` and ``ir``: the ties of the constant outputs
+  were named after their ports (``axi_araddr[0]_tie_lo``); the parasitics
+  escape the brackets, and the timer then found neither the tie's pin
+  (``instance axi_araddr\[0\]_tie_lo:L not found``). They are named
+  ``axi_araddr_0_tie_lo`` now.
+* ``electrical``: nine inputs met logic with no buffer, and 14 pins were up
+  to 15% over the slew limit of 320 ps at the slow corner, on the outputs of
+  weak station flops driving the long hops. The route stage now buffers the
+  remaining inputs at their pins after hold repair, and the repair on
+  extracted wires keeps its design repair. Buffering every port at
+  placement instead put 600 cells at the inner corner and global routing
+  overflowed there (``GRT-0232``).
+* ``crossings`` and ``structure``: entries of ``signoff/simd_array.toml``
+  that named registers the RTL no longer has, and the ports that the
+  interface fixes or leaves unread (listed under ``[[allow]]`` with the
+  interface's reasons).
+* ``ir``: 7.9% on VDD and 9.2% on VSS against 2.4%, with each bump given as
+  one point on an M9 strap. M9 is thin, and one point a bump crowds the
+  current into it; the bumps are now given by their pads' footprints
+  (16 um pads on the grids, 8 um over the SRAM columns).
+
+Sign-off of the final layout
+----------------------------
+
+``signoff run signoff/simd_array.toml -j 8 --out build/signoff/simd_array``
+on the final layout (0 router markers, GDS with the eight partitions
+merged) passed structure, crossings, equivalence, bench, parasitics,
+placement, routing, grid, macros, LVS, power and clocks (port skew
+included), and failed three checks::
+
+    FAIL  slack        fail setup/func/SS: -0.041874 ns (at least 0), u_red.g_pair[0].u_node.active_out$_DFF_P_/QN
+                       to u_red.g_quad[0].u_node.data_out[31]$_DFF_P_/D; 7 of 13358 endpoints miss, by 0.1816 ns in all
+    FAIL  electrical   fail slew/func/SS: 28 pins over; worst _17812_/A 0.5413 ns (at most 0.32)
+    FAIL  ir           fail drop/VDD: 7.2481 % (at most 2.4), 50.7 mV at u_part6 (43.217, 82.004)
+                       fail drop/VSS: 7.962 % (at most 2.4), 55.7 mV at u_part5 (43.211, 162.094)
+
+The setup miss is the reduction hop from pair node 0 at the far end of the
+arm to quad node 0 at the inner corner: 176 um of wire ahead of a 32-bit
+add, launched at 511 ps and captured at 429 ps. The slews are register
+outputs in ``u_io`` and ``u_red`` that drive output ports and scan inputs
+over long wires; the output ports have no buffer at their pins. The drop
+peaks at each partition's own supply node, which the analysis puts at the
+partition's centre with its whole current; the top's other nodes stay
+within 2.14% (VDD) and 2.50% (VSS). With one point a bump the same layout
+read 7.9% and 9.2%.
+
+Flat timing of both levels on the sign-off netlists and parasitics
+(``make top-flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - func, slow
+     - -42.4
+     - -303.8
+     - 24.6
+   * - func, fast
+     - 229.2
+     - 0
+     - 9.3
+   * - shift, slow
+     - 927.3
+     - 0
+     - 24.6
+   * - shift, fast
+     - 1,019.6
+     - 0
+     - 9.3
+
+The flat setup miss is the same reduction hop.
 
 Not checked here
 ----------------
 
 The partition's own abstract still carries the wide obstruction; the top
-stays correct only while it reads the clipped copy. Figures of the final
-run are in the table of ``README.rst`` and in the sign-off record.
+stays correct only while it reads the clipped copy. The typical timing view
+of the partition, which sign-off needs for power, is written by the top's
+flow (``flow/simd_array/partition_typical.tcl``) until the partition's own
+flow writes one. The bump pads (16 um on the grids, 8 um over the SRAM
+columns) are our assumption; the specification gives only the pitch.

@@ -138,28 +138,28 @@ partitions' or the taps'.
      - 3,794
    * - ``2026-12-20-top-routing-closure`` (clock tree)
      - ``simd_array``
-     - clock tree, gated branches balanced
-     - 6.0
+     - clock tree, skew limit tried, gated branches balanced
+     - 4.8
      - 0
      - 10.0
      - not routed
      - not routed
-     - 3,964
+     - 4,035
    * - ``2026-12-20-top-routing-closure`` (global route)
      - ``simd_array``
      - global route, before repair
-     - -112.9
-     - -2,118
-     - -3.1
-     - 0 (3,118 gcell edges over the adjusted capacity, none over the full)
+     - -107.0
+     - -8,966
+     - -13.6
+     - 0 (4,512 gcell edges over the adjusted capacity, none over the full)
      - not routed
-     - 3,964
+     - 4,035
    * - ``2026-12-20-top-routing-closure`` (detailed route)
      - ``simd_array``
      - detailed route, repaired on extracted wires
-     - 14.7
+     - -39.2
+     - -358
+     - 10.8
      - 0
-     - 10.1
      - 0
-     - 0
-     - 4,301
+     - 4,264

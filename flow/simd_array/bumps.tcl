@@ -1,6 +1,6 @@
 # Bump map of the top as sign-off's [power] sources: each rail on its own
 # 50 um grid, and a row of VDD and VSS bumps over every SRAM column of the
-# partitions. Each bump feeds the nearest M9 strap of its net.
+# partitions. Each bump's pad is given by its footprint on the M9 straps.
 
 source flow/simd_array/settings.tcl
 
@@ -33,12 +33,26 @@ proc nearest_strap {net_name x y} {
   lindex $best 1
 }
 
+# A bump stands centred on the nearest M9 strap of its net, and its pad feeds
+# every strap of that net under it. The pad is given as points along those
+# straps, since M9 is thin and one point a bump crowds the current into it.
+# The bumps over the SRAM columns alternate VDD and VSS 10.8 um apart, so
+# their pads are smaller.
 set sources {VDD {} VSS {}}
-proc add_bump {net_name x y} {
+proc add_bump {net_name x y pad} {
   set center [nearest_strap $net_name $x $y]
   if {$center eq ""} return
-  set point [list M9 [format %.3f $center] [format %.3f $y]]
-  if {$point ni [dict get $::sources $net_name]} { dict lappend ::sources $net_name $point }
+  set half [expr {$pad / 2.0}]
+  foreach strap [dict get $::straps $net_name] {
+    lassign $strap strap_x low high
+    if {abs($strap_x - $center) > $half} continue
+    for {set along [expr {-$half}]} {$along <= $half + 1e-6} {set along [expr {$along + $::bump_point_step}]} {
+      set point_y [expr {$y + $along}]
+      if {$point_y < $low + 0.5 || $point_y > $high - 0.5} continue
+      set point [list M9 [format %.3f $strap_x] [format %.3f $point_y]]
+      if {$point ni [dict get $::sources $net_name]} { dict lappend ::sources $net_name $point }
+    }
+  }
 }
 
 # 50 um grids, VSS offset by half a pitch in both directions. A grid point in
@@ -48,7 +62,7 @@ set pitch $bump_pitch
 foreach net_name {VDD VSS} offset [list [expr {$pitch / 2}] $pitch] {
   for {set x $offset} {$x < [um [$die xMax]]} {set x [expr {$x + $pitch}]} {
     for {set y $offset} {$y < [um [$die yMax]]} {set y [expr {$y + $pitch}]} {
-      add_bump $net_name $x $y
+      add_bump $net_name $x $y $bump_pad
     }
   }
 }
@@ -84,7 +98,7 @@ foreach inst [$block getInsts] {
     set center [um [expr {([[lindex $boxes 0] xMin] + [[lindex $boxes 0] xMax]) / 2}]]
     set step [expr {(double($high) - $low) / $dbu / $sram_bumps}]
     for {set k 0} {$k < $sram_bumps} {incr k} {
-      add_bump [expr {$k % 2 ? "VSS" : "VDD"}] $center [expr {[um $low] + ($k + 0.5) * $step}]
+      add_bump [expr {$k % 2 ? "VSS" : "VDD"}] $center [expr {[um $low] + ($k + 0.5) * $step}] $sram_bump_pad
     }
     incr columns
   }
@@ -100,5 +114,5 @@ foreach net_name {VDD VSS} {
   puts $out "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
 }
 close $out
-puts [format "bumps: %d on the 50 um grids, %d SRAM columns, VDD %d and VSS %d in all" $grid_count $columns \
+puts [format "bumps: %d points on the 50 um grids, %d SRAM columns, VDD %d and VSS %d points in all" $grid_count $columns \
   [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]

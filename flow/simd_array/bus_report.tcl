@@ -1,5 +1,5 @@
 # Bus measurements of a placed or routed top: length and worst setup slack of
-# every hop of the long buses, for the bus plan
+# every hop of the long buses, for the bus plan; a routed top is extracted
 
 source flow/simd_array/settings.tcl
 source flow/kit.tcl
@@ -9,8 +9,8 @@ source flow/simd_array/constraints.tcl
 read_db $::env(LAYOUT)
 read_top_corners
 read_top_tree_sdc $::env(SDC)
-if {[string match *route* $::env(LAYOUT)]} {
-  estimate_parasitics -global_routing
+if {[string match *final* $::env(LAYOUT)] || [string match *route* $::env(LAYOUT)]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

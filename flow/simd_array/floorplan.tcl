@@ -134,7 +134,9 @@ dict for {number inst} $partitions {
   }
 }
 # A constant output (axi_bready) gets its own tie in place of the buffer that
-# synthesis put between the shared tie and the port.
+# synthesis put between the shared tie and the port. The tie is named without
+# the port's bit brackets, because the parasitics escape them and the timer
+# then cannot match the tie's pin (axi_araddr_0_tie_lo, not axi_araddr[0]_tie_lo).
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
@@ -146,7 +148,8 @@ foreach bterm [$block getBTerms] {
     set kind [tie_kind $source]
     if {$kind eq ""} continue
     odb::dbInst_destroy $buffer
-    set tie [odb::dbInst_create $block [dict get $tie_masters $kind] "[$bterm getName]_tie_$kind"]
+    set tie_name "[string map {[ _ ] {}} [$bterm getName]]_tie_$kind"
+    set tie [odb::dbInst_create $block [dict get $tie_masters $kind] $tie_name]
     [$tie findITerm [expr {$kind eq "hi" ? "H" : "L"}]] connect $net
     dict set shared_ties [$source getName] $source
   }
@@ -303,13 +306,15 @@ proc on_track {layer value way} {
 }
 
 # Lays the ports one slot apart along an edge, taking the layers in turn. Each
-# pin stands 0.2 um into the die from the edge at fixed, on the side given by
-# inward (+1 or -1).
+# pin is 0.2 um deep and stands port_setback into the die from the edge at
+# fixed, on the side given by inward (+1 or -1). The router takes the notch as
+# an obstruction, and a pin that touches it breaks the short and end-of-line
+# rules against it, which no wire can mend.
 proc lay_pins {names layers axis start step fixed inward} {
   set slot 0
   set way [expr {$step > 0 ? 1 : -1}]
   set depth 0.2
-  set inside [expr {$fixed + $inward * $depth / 2}]
+  set inside [expr {$fixed + $inward * ($::port_setback + $depth / 2)}]
   foreach name $names {
     set layer [lindex $layers [expr {$slot % [llength $layers]}]]
     set width [um [[[[ord::get_db] getTech] findLayer $layer] getWidth]]

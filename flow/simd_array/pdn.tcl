@@ -18,12 +18,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 straps through stacked vias, held to a few cuts so that each stack takes
 # few M6 and M7 tracks. The cut pitches keep the V6 and V8 arrays at the
 # spacing that the kit's rules ask for.
+#
+# The M8 offset keeps every M8 strap at least 1.3 um from the partitions' pin
+# edges, which lie on the 10.8 um pitch of the mesh. A strap over a pin edge
+# put its stacks between the pins and the spine, and the router could reach
+# those pins only through vias that overlap the partition. The grid adds a
+# power strap of its own along the die's lower edge for the margin rows that
+# the bottom partitions cut off from the mesh, and the first ground strap
+# must stay 1 um clear of it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -pitch $mesh_m8_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -pitch $mesh_m9_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -pitch $mesh_m8_pitch -offset $mesh_m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -pitch $mesh_m9_pitch -offset $mesh_m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows

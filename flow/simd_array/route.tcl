@@ -11,21 +11,67 @@ read_top_corners
 read_top_tree_sdc $::env(SDC)
 
 # The partitions keep M1 to M5 under their outlines, so over them the buses
-# have M6 and M7 alone; M8 and M9 carry the supply mesh only.
+# have M6 and M7 alone; M8 and M9 carry the supply mesh only. The congestion
+# map's crowded edges lie in the spine stations and over the top row (M7),
+# and all of them keep free tracks with 0.3 held back on every layer.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -congestion_report_file $::env(OUT)_congestion.rpt
 estimate_parasitics -global_routing
 source flow/simd_array/report.tcl
 
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
+
+# Hold repair alone may use the kit's delay cells, which the synthesis list
+# bars. Freed for every repair, they became slow slew buffers on long wires.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+
+# Input buffers
+#
+# Every input that switches must meet a buffer before any logic or register.
+# Hold repair has put one on most of them; the rest get one here, at the pin,
+# so that the port drives no long wire. A buffer on every port at placement
+# put 250 cells at the inner corner, and global routing overflowed there.
+set clock_ports [lmap port [get_ports {clk hclk}] {get_full_name $port}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set pin [$bterm getBBox]
+  set location [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer \
+    -location $location
+  incr port_buffers
+}
+puts "input buffers: $port_buffers"
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)_congestion_repaired.rpt
 global_connect
 
 detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
+
+# Repair on extracted wires
+#
+# Extraction found hold 40 ps short on a few scan and crossing paths that the
+# estimates had met, and slews up to 15% over the limit where weak station
+# flops drive the long hops. The repair routes its edits and extracts again.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+  -route_args [list -output_drc $::env(OUT)_drc.rpt]
+
 set markers 0
 if {[file exists $::env(OUT)_drc.rpt]} {
   set report [open $::env(OUT)_drc.rpt]
@@ -41,5 +87,5 @@ check_supplies_connected
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
 
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $rules
 source flow/simd_array/report.tcl

@@ -12,6 +12,7 @@ set partition_halo 1.0
 set hub_pin_layers {M4 M6}
 set arm_pin_layers {M5 M7}
 set arm_pin_reach 40.0
+set port_setback 0.1
 
 # power grid
 set rail_width 0.018
@@ -20,12 +21,17 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set mesh_m8_width 1.0
 set mesh_m8_pitch 10.8
+set mesh_m8_offset 4.6
 set mesh_m9_width 1.6
 set mesh_m9_pitch 10.0
+set mesh_m9_offset 2.0
 set stack_cut_pitch 0.078
 set stack_rows 4
 set mesh_cut_pitch 0.114
 set bump_pitch 50.0
+set bump_pad 16.0
+set sram_bump_pad 8.0
+set bump_point_step 2.0
 set sram_bumps 4
 
 # scan
@@ -41,12 +47,16 @@ set signal_layers M2-M7
 # clock tree and repair
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 30
+set clock_max_skews {30 63}
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 30
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set clock_layers M4-M7
-set route_adjustment 0.3
+set route_adjustments {M2 0.3 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+set port_buffer BUFx3_ASAP7_75t_L
 
 # final
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
