@@ -192,13 +192,16 @@ Sign-off of the final layout
 on the final layout (0 router markers, GDS with the eight partitions
 merged) passed structure, crossings, equivalence, bench, parasitics,
 placement, routing, grid, macros, LVS, power and clocks (port skew
-included), and failed three checks::
+included), and levels now that the partition's run has passed on the
+merged GDS. It failed five checks (``SIGNOFF FAIL``)::
 
     FAIL  slack        fail setup/func/SS: -0.041874 ns (at least 0), u_red.g_pair[0].u_node.active_out$_DFF_P_/QN
                        to u_red.g_quad[0].u_node.data_out[31]$_DFF_P_/D; 7 of 13358 endpoints miss, by 0.1816 ns in all
     FAIL  electrical   fail slew/func/SS: 28 pins over; worst _17812_/A 0.5413 ns (at most 0.32)
     FAIL  ir           fail drop/VDD: 7.2481 % (at most 2.4), 50.7 mV at u_part6 (43.217, 82.004)
                        fail drop/VSS: 7.962 % (at most 2.4), 55.7 mV at u_part5 (43.211, 162.094)
+    FAIL  drc          fail rule/M4.S.2: 14 of 'Min. horizontal spacing between M4 : 40nm' at (284.13, 230.12) ...
+    ERROR record       runs/signoff.csv has no row for simd_array: run once with --record
 
 The setup miss is the reduction hop from pair node 0 at the far end of the
 arm to quad node 0 at the inner corner: 176 um of wire ahead of a 32-bit
@@ -207,8 +210,10 @@ outputs in ``u_io`` and ``u_red`` that drive output ports and scan inputs
 over long wires; the output ports have no buffer at their pins. The drop
 peaks at each partition's own supply node, which the analysis puts at the
 partition's centre with its whole current; the top's other nodes stay
-within 2.14% (VDD) and 2.50% (VSS). With one point a bump the same layout
-read 7.9% and 9.2%.
+within 2.14% (VDD) and 2.50% (VSS). With one point a bump the previous
+layout read 7.9% and 9.2%. The 14 DRC markers lie inside P2 and P5, at the
+pin edge of the east SRAM column, and are not traced yet. The run was not
+made with ``--record``, so ``runs/signoff.csv`` has no row for the top.
 
 Flat timing of both levels on the sign-off netlists and parasitics
 (``make top-flat-timing``):

@@ -163,3 +163,12 @@ partitions' or the taps'.
      - 0
      - 0
      - 4,264
+   * - ``2026-12-20-top-routing-closure`` (sign-off)
+     - ``simd_array``
+     - sign-off, failed on slack, slew, drop, one DRC rule and the record
+     - -41.9
+     - -181.6
+     - 9.3
+     - 0
+     - 14 (M4.S.2, inside two partitions)
+     - 4,264
