@@ -20,7 +20,7 @@ LP := build/lane_pair
 TOP := build/simd_array
 FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk
 
-.PHONY: all pictures lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
+.PHONY: all signoff pictures lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
         equivalence early signoff-design unit tools-present ci clean FORCE
 
 all: lane_pair
@@ -153,6 +153,11 @@ clean:
 	rm -rf $(LP) $(TOP) build/tests
 
 FORCE:
+
+# Every level from the checkout to GDS, the sign-off command at each level and
+# the project's own checks
+signoff:
+	bash scripts/signoff_all.sh
 
 # Small layout picture of the routed partition for the documents
 pictures: doc/images/lane_pair.png

@@ -1,0 +1,13 @@
+#!/usr/bin/env bash
+# Every level from the checkout to GDS, the sign-off command at each level and
+# the project's own checks. Each step runs even when an earlier one fails, and
+# the script fails if any did.
+set -u
+cd "$(dirname "$0")/.."
+status=0
+make final gds views || status=1
+signoff run signoff/lane_pair.toml -j 8 --out build/signoff/lane_pair || status=1
+make top-signoff || status=1
+make top-flat-timing || status=1
+make checks || status=1
+exit $status
