@@ -248,8 +248,11 @@ A partition of 26,000 cells at about 0.12 um2 each, with scan, is
 3,120 um2 of cells. Four SRAMs of 16.72 x 21.6 um add 1,445 um2. At 54%
 utilization that is about 8,450 um2, for example 76 x 111 um. With 10 um
 channels the bounding box is about 6 x 86 = 516 um by 2 x 121 = 242 um.
-The real outline follows from the first synthesis and is recorded in
-``runs/``.
+The first synthesis gave 19,708 cells a partition with 24 registers, and
+the partition's floorplan at 54% utilization came to 77.76 x 112.32 um.
+With channels of 9.94 um and a spine of 10.8 um the array's bounding box is
+524.88 x 244.08 um (2.15:1) and the notch 263.09 x 116.51 um, so the L
+covers about 97,460 um2 (``runs/2026-12-20-top-routing-closure.rst``).
 
 Partition
 ~~~~~~~~~
