@@ -19,6 +19,33 @@ partitions' or the taps'.
      - overflow
      - DRC count
      - area (um2)
+   * - ``2026-12-20-first-synthesis`` (NUM_REGS 16)
+     - ``lane_pair``
+     - synthesis
+     - -36 (estimate)
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 4,078
+   * - ``2026-12-20-first-synthesis`` (NUM_REGS 24)
+     - ``lane_pair``
+     - synthesis
+     - -73 (estimate)
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 4,338
+   * - trial placement (``make place``, NUM_REGS 24)
+     - ``lane_pair``
+     - placement
+     - 41.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 3,359
    * - ``2026-12-20-top-first-layout`` (placement)
      - ``simd_array``
      - placement
@@ -172,3 +199,12 @@ partitions' or the taps'.
      - 0
      - 14 (M4.S.2, inside two partitions)
      - 4,264
+   * - ``2026-12-20-lane-pair-signoff``
+     - ``lane_pair``
+     - sign-off, SIGNOFF PASS
+     - 49.6
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 3,641
