@@ -34,10 +34,10 @@ fi
 # The partition is built once rather than inlined eight times.
 printf '`verilator_config\nno_inline -module "lane_pair"\n' > "$OUT/partition.vlt"
 
-bash tb/scripts/latency.sh rtl/simd_pkg.sv "$OUT/partition.vlt" "$CELL_MODELS" "$SRAM_MODEL" "$PARTITION_NETLIST" "$top" \
+LATENCY_OUT="$OUT/bench" bash tb/scripts/latency.sh rtl/simd_pkg.sv "$OUT/partition.vlt" "$CELL_MODELS" "$SRAM_MODEL" "$PARTITION_NETLIST" "$top" \
   "$names" > "$OUT/latency.log" 2>&1
 status=$?
-cp build/latency/build.log "$OUT/build.log" 2> /dev/null
+cp "$OUT/bench/build.log" "$OUT/build.log" 2> /dev/null
 grep -E '^(probe|BENCH FAIL|FIGURE)|%Error' "$OUT/latency.log"
 broadcast=$(sed -n 's/^FIGURE broadcast_cycles //p' "$OUT/latency.log")
 reduction=$(sed -n 's/^FIGURE reduction_cycles //p' "$OUT/latency.log")

@@ -1,10 +1,11 @@
 #!/bin/sh
 # Builds and runs the latency bench. With no arguments it runs on the RTL; otherwise the arguments
 # replace the design sources (a netlist with its cell models, and -D definitions of the register names).
+# LATENCY_OUT names the build folder (default build/latency).
 set -e
 cd "$(dirname "$0")/../.."
 
-out=build/latency
+out=${LATENCY_OUT:-build/latency}
 mkdir -p "$out"
 
 if [ $# -eq 0 ]; then
