@@ -752,9 +752,10 @@ A dependent operation issues at cycle 6 or later and reads in R at cycle
 11, when its producer is in W, so the register file is write-first.
 
 The lane reduction register is written at the end of M and holds the
-value from cycle 7. The partition node register (8), three tree levels in
-the top (9 to 11) and the result register (12) follow, so ``res_valid``
-rises 5 cycles after the lane registers. An op sent to an idle array sees
-its result 14 cycles after its handshake on the op link. The op input register captures an operation in cycle -1
+value from cycle 7. The partition node register (8), the pair node (9), the
+pair-to-quad station (10), the quad node (11), the root (12) and the result
+register (13) follow, so ``res_valid`` rises 6 cycles after the lane
+registers. An op sent to an idle array sees its result 15 cycles after its
+handshake on the op link. The op input register captures an operation in cycle -1
 when the queue is empty, so the broadcast latency from the op input
 register to the decode register is 5 cycles.

@@ -1,4 +1,4 @@
-// Reduction tree of the top: pair nodes, quad nodes, root and the result register.
+// Reduction tree of the top: pair nodes, stations, quad nodes, root and the result register.
 // Node placement follows the bus plan, so the three levels are also the
 // stations of the reduction bus.
 module red_tree
@@ -45,6 +45,28 @@ module red_tree
     );
   end
 
+  // Pair-to-quad stations
+  // The hop from the pair node at the far end of the arm to the quad node at
+  // the inner corner is too long for one cycle, so every pair output takes
+  // one station register and all lanes keep the same latency.
+  logic [3:0] hop_valid;
+  logic [3:0][2:0] hop_op;
+  logic [3:0] hop_active;
+  logic [3:0][1:0] hop_lane;
+  logic [3:0][31:0] hop_data;
+
+  for (genvar i = 0; i < 4; i++) begin : g_hop
+    bcast_station #(.WIDTH(38)) u_station (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .in_valid(pair_valid[i]),
+      .in_data({pair_op[i], pair_active[i], pair_lane[i], pair_data[i]}),
+      .out_valid(hop_valid[i]),
+      .out_data({hop_op[i], hop_active[i], hop_lane[i], hop_data[i]})
+    );
+  end
+
   // quads P0 to P3 and P4 to P7
   logic [1:0] quad_valid;
   logic [1:0][2:0] quad_op;
@@ -56,14 +78,14 @@ module red_tree
     red_node #(.LANE_BITS(2)) u_node (
       .clk(clk),
       .scan_en(scan_en),
-      .valid_in(pair_valid[2*j]),
-      .op_in(pair_op[2*j]),
-      .lo_active(pair_active[2*j]),
-      .lo_lane(pair_lane[2*j]),
-      .lo_data(pair_data[2*j]),
-      .hi_active(pair_active[2*j+1]),
-      .hi_lane(pair_lane[2*j+1]),
-      .hi_data(pair_data[2*j+1]),
+      .valid_in(hop_valid[2*j]),
+      .op_in(hop_op[2*j]),
+      .lo_active(hop_active[2*j]),
+      .lo_lane(hop_lane[2*j]),
+      .lo_data(hop_data[2*j]),
+      .hi_active(hop_active[2*j+1]),
+      .hi_lane(hop_lane[2*j+1]),
+      .hi_data(hop_data[2*j+1]),
       .valid_out(quad_valid[j]),
       .op_out(quad_op[j]),
       .active_out(quad_active[j]),
