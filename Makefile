@@ -18,7 +18,7 @@ TOP_RTL := $(call json_files,design.json)
 
 LP := build/lane_pair
 TOP := build/simd_array
-FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk
+FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: all signoff pictures lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
         equivalence early signoff-design unit tools-present ci clean FORCE

@@ -12,7 +12,7 @@ global_route: $(LP)/5_1_grt.odb
 route: $(LP)/5_2_route.odb
 final: $(LP)/6_final.odb
 gds: $(LP)/6_final.gds
-views: $(LP)/lane_pair_ss.lib $(LP)/lane_pair_ff.lib $(LP)/lane_pair.lef
+views: $(LP)/lane_pair_ss.lib $(LP)/lane_pair_tt.lib $(LP)/lane_pair_ff.lib $(LP)/lane_pair.lef
 image-final: $(LP)/6_final.png
 
 # Clock tree, with setup and hold repair against it
@@ -31,7 +31,7 @@ $(LP)/5_1_grt.key: $(LP)/4_cts.odb constraints/lane_pair.sdc flow/lane_pair/glob
 $(LP)/5_1_grt.odb: $(LP)/5_1_grt.key
 	$(call timed,global_route,CTS=$(LP)/4_cts.odb SDC=constraints/lane_pair.sdc OUT=$(LP)/5_1_grt \
 	  $(call layout,flow/lane_pair/global_route.tcl,$(LP)/5_1_grt.log))
-	@grep -E '^figure|GRT-9010' $(LP)/5_1_grt.log
+	@grep -E '^figure|$(ROUTE_CAPACITY_MESSAGE)' $(LP)/5_1_grt.log
 
 # Detailed routing and repair on extracted wires
 $(LP)/5_2_route.key: $(LP)/5_1_grt.odb constraints/lane_pair.sdc flow/lane_pair/route.tcl $(LP_BACKEND) FORCE
@@ -41,7 +41,7 @@ $(LP)/5_2_route.odb: private THREADS := $(ROUTE_THREADS)
 $(LP)/5_2_route.odb: $(LP)/5_2_route.key
 	$(call timed,route,GLOBAL_ROUTE=$(LP)/5_1_grt.odb SDC=constraints/lane_pair.sdc OUT=$(LP)/5_2_route \
 	  $(call layout,flow/lane_pair/route.tcl,$(LP)/5_2_route.log))
-	@grep -E 'DRT-9905|RCX-091[01]' $(LP)/5_2_route.log
+	@grep -E '$(ROUTE_REPAIR_MESSAGES)' $(LP)/5_2_route.log
 
 # Fill, hand-off netlist and parasitics, timing at both corners
 $(LP)/6_final.key: $(LP)/5_2_route.odb constraints/lane_pair.sdc flow/lane_pair/final.tcl $(LP_BACKEND) FORCE
@@ -66,17 +66,24 @@ $(LP)/6_final.gds: $(LP)/6_final.gds.key
 	@grep '^stream' $(LP)/6_final_gds.log
 
 # Timing views, one corner a session, from the constraints without their
-# driving cell, which the model would add to every arc; the slow session also
-# writes the LEF abstract.
+# driving cell, which the model would add to every arc. The typical view
+# serves the top's power and clock slew. The slow session also writes the LEF
+# abstract, with its obstructions clipped to the outline, as the top reads it.
 $(LP)/views.sdc: constraints/lane_pair.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(LP)/views_ss.key $(LP)/views_ff.key: $(LP)/views_%.key: $(LP)/6_final.odb $(LP)/6_final.spef $(LP)/views.sdc flow/lane_pair/views.tcl $(LP_BACKEND) FORCE
+$(LP)/views_ss.key $(LP)/views_tt.key $(LP)/views_ff.key: $(LP)/views_%.key: $(LP)/6_final.odb $(LP)/6_final.spef $(LP)/views.sdc \
+                                                          flow/lane_pair/views.tcl $(LP_BACKEND) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
 
 $(LP)/lane_pair_ss.lib $(LP)/lane_pair.lef &: $(LP)/views_ss.key
 	$(call timed,views_ss,FINAL=$(LP)/6_final.odb SPEF=$(LP)/6_final.spef SDC=$(LP)/views.sdc CORNER=slow \
 	  OUT=$(LP)/lane_pair_ss.lib ABSTRACT=$(LP)/lane_pair.lef $(call layout,flow/lane_pair/views.tcl,$(LP)/views_ss.log))
+	@grep '^abstract' $(LP)/views_ss.log
+
+$(LP)/lane_pair_tt.lib: $(LP)/views_tt.key
+	$(call timed,views_tt,FINAL=$(LP)/6_final.odb SPEF=$(LP)/6_final.spef SDC=$(LP)/views.sdc CORNER=typical \
+	  OUT=$@ $(call layout,flow/lane_pair/views.tcl,$(LP)/views_tt.log))
 
 $(LP)/lane_pair_ff.lib: $(LP)/views_ff.key
 	$(call timed,views_ff,FINAL=$(LP)/6_final.odb SPEF=$(LP)/6_final.spef SDC=$(LP)/views.sdc CORNER=fast \

@@ -14,6 +14,7 @@ set target_chain_length 600
 set top_layer M5
 set neighbor_reach 10.0
 set sram_master fakeram7_128x64
+set target_sram_gap 0.768
 
 set failures 0
 proc result {ok item detail} {
@@ -99,8 +100,9 @@ foreach lane {even odd} orient {MY R0} {
   set edge [expr {$lane eq "even" ? [$core xMin] : [$core xMax] - [[lindex $boxes 0] getDX]}]
   result [expr {[llength $xs] == 1 && [lindex $xs 0] == $edge}] macros/$lane/edge \
     "column at x = [um [lindex $xs 0]] um, [expr {$lane eq "even" ? "west" : "east"}] edge at [um $edge] um"
-  result [expr {$top == [$core yMax] && [lindex $ys 1] - [lindex $ys 0] == [[lindex $boxes 0] getDY]}] macros/$lane/stack \
-    "two SRAMs stacked up to the north edge"
+  set gap [um [expr {[lindex $ys 1] - [lindex $ys 0] - [[lindex $boxes 0] getDY]}]]
+  result [expr {$top == [$core yMax] && abs($gap - $target_sram_gap) < 0.0005}] macros/$lane/stack \
+    "two SRAMs stacked up to the north edge, $gap um apart"
   foreach inst $srams {
     result [expr {[$inst getOrient] eq $orient}] macros/$lane/orientation \
       "[$inst getName] is [$inst getOrient], pins inwards need $orient"

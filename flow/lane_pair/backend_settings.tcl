@@ -1,13 +1,5 @@
 # lane_pair settings from the clock tree to the hand-off views
 
-# SRAM columns: least gap between stacked macros (M4 wide-metal spacing) and
-# the period of their M4 supply bars
-set sram_stack_gap 0.072
-set sram_bar_period 0.768
-
-# port buffers
-set port_buffer BUFx2_ASAP7_75t_L
-
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -29,3 +21,7 @@ set routed_hold_margin 8
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# views: supply straps stated as pin pieces of this length in the abstract
+set strap_layer M5
+set strap_pin_piece 5.6

@@ -6,6 +6,7 @@ source flow/kit.tcl
 source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/lane_pair/stage_common.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(ROUTED)
 read_corners {slow fast}
@@ -18,7 +19,7 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $::env(OUT)_drc.rpt
-check_wiring
+wiring_check
 
 check_macros_legal $sram_master
 check_supplies_connected

@@ -50,6 +50,12 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # the even lane's against the west edge and the odd lane's against the east
 # edge. The macro's pins lie on its west edge, so the even column is mirrored
 # (MY) to turn them inwards, towards the lane's logic.
+#
+# The lower macro sits one period of the M4 supply bars (0.768 um) below the
+# upper one. Stacked edge to edge, the upper macro's lowest pin (rd_out[0])
+# would lie 0.048 um above the lower one's M4 obstruction, where the wide-metal
+# spacing asks for 0.072 um. A whole bar period keeps both macros' pins and
+# bars on the same M4 tracks.
 set even_srams {}
 set odd_srams {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -67,12 +73,13 @@ if {[llength $even_srams] != 2 || [llength $odd_srams] != 2} {
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
+set column_bottom [expr {$height - 2 * $sram_height - $sram_bar_period}]
 foreach column {even odd} x [list 0.0 [expr {$width - $sram_width}]] orient {MY R0} {
-  set y [expr {$height - 2 * $sram_height}]
+  set y $column_bottom
   foreach inst [set ${column}_srams] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + $sram_height}]
+    set y [expr {$y + $sram_height + $sram_bar_period}]
   }
 }
 
@@ -84,7 +91,6 @@ foreach column {even odd} x [list 0.0 [expr {$width - $sram_width}]] orient {MY 
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $sram_row_halo -halo_width_y $sram_row_halo
 
-set column_bottom [expr {$height - 2 * $sram_height}]
 create_blockage -soft -region [list $sram_width $column_bottom [expr {$sram_width + $sram_channel}] $height]
 create_blockage -soft -region [list [expr {$width - $sram_width - $sram_channel}] $column_bottom [expr {$width - $sram_width}] $height]
 
@@ -93,6 +99,13 @@ create_blockage -soft -region [list [expr {$width - $sram_width - $sram_channel}
 # M1 and M2 rails follow the rows, and M5 straps join them and cross every
 # SRAM's M4 supply bars. The straps are the block's supply pins, so the top
 # feeds the partition on M5 and nothing is drawn above it.
+#
+# The strap offset keeps every strap pair at least 1.8 um clear of both
+# columns' pin edges and of the clock pin, with equal margins at the west and
+# east edges. A strap over the east column's pin edge put its M4-M5 vias onto
+# the SRAM's supply bars 33 nm from the pins that share their track (every
+# third bar), where the kit asks for 40 nm. The router does not see it,
+# because both shapes are fixed.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -100,7 +113,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo [lrepeat 4 $sram_row_halo]

@@ -17,6 +17,15 @@ global_placement -timing_driven -density $place_density
 scan_stitch clk $scan_chains $scan_chain_limit 0
 global_placement -incremental -timing_driven -density $place_density
 
+# Port buffers
+#
+# Each switching port gets a buffer of its own beside its pin, so the top
+# sees one known load and drive at every pin. They go in before repair and
+# legal placement, so that both see them. The repairs here and at the clock
+# tree keep them.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -6,6 +6,7 @@ source flow/kit.tcl
 source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/lane_pair/stage_common.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(GLOBAL_ROUTE)
 read_corners {slow fast}
@@ -21,11 +22,10 @@ detailed_route -output_drc $::env(OUT)_drc.rpt -droute_end_iter $route_end_itera
 # The repair extracts, repairs, routes the changes and keeps only the rounds
 # that gain, so the few ps between global-route estimates and extraction are
 # taken up here.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -route_args [list -droute_end_iter $route_end_iteration]
+repair_extracted $::env(PLATFORM_DIR)/rcx_patterns.rules $routed_setup_margin $routed_hold_margin \
+  [list -droute_end_iter $route_end_iteration]
 
-check_wiring
+wiring_check
 detailed_route -check_only -output_drc $::env(OUT)_drc_check.rpt
 global_connect
 check_supplies_connected

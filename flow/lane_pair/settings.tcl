@@ -6,6 +6,7 @@ set aspect 1.45
 set sram_master fakeram7_128x64
 set sram_channel 8.0
 set sram_row_halo 1.0
+set sram_bar_period 0.768
 set tap_distance 25
 set bus_pin_layer M5
 set side_pin_layer M4
@@ -18,6 +19,7 @@ set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
+set strap_offset 3.6
 
 # scan
 set scan_chains 8
@@ -25,5 +27,6 @@ set scan_chain_limit 600
 
 # placement
 set place_density 0.70
+set port_buffer BUFx2_ASAP7_75t_L
 set routing_layers M1-M5
 set signal_layers M2-M5

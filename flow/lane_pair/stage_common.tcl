@@ -1,7 +1,7 @@
 # Timing corners: Liberty of each, with the SRAM's typical view, and the kit's wire values
 
 proc read_corners {corners} {
-  set libraries {slow LIBS_SS fast LIBS_FF}
+  set libraries {slow LIBS_SS typical LIBS_TT fast LIBS_FF}
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib $::env([dict get $libraries $corner]) { read_liberty -corner $corner $lib }
