@@ -42,14 +42,14 @@ Floorplan
 
 The top row holds P0 to P5 from right to left, mirrored left to right (DEF
 FN). The bottom row holds P6 and P7 from the left, mirrored top to bottom
-(DEF FS), and the hub takes the third bottom site. The AXI pins lie on the
-hub's east edge on M4 and M6, and all other ports on the arm's south edge
-within 36 um of the inner corner on M5 and M7. Every port stands 0.1 um
+(DEF FS), and the hub takes the third bottom site. Every port lies on the
+hub's east edge, on M4 and M6 in turn, 0.144 um apart over 107 um from the
+inner corner downwards, with the AXI ports last. Every port stands 0.1 um
 inside the notch's edge, because the router takes the notch as an
 obstruction, so the controller tile's wires must reach 0.1 um into the L.
 
-The top reads its own copy of the partition's abstract, with the
-obstructions clipped to the outline. The partition's supply rails and
+The partition writes its abstract with the obstructions clipped to the
+outline, and the top reads it as written. The partition's supply rails and
 straps reach 23 nm past its south edge, and the abstract's obstruction
 covered that strip below the bus pins, so no wire could reach a pin on M5
 from the spine. The M8 straps keep at least 1.3 um from both pin edges for

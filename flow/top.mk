@@ -4,7 +4,7 @@
 
 TOP_SDC := constraints/simd_array.sdc constraints/simd_array_crossings.sdc
 TOP_FLOW := flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_COMMON) flow/top.mk
-PARTITION_LEF := $(TOP)/lane_pair.lef
+PARTITION_LEF := $(LP)/lane_pair.lef
 PARTITION_GDS := $(LP)/6_final.gds
 
 # The partition's timing views come once it has a clock tree. Until then the
@@ -25,19 +25,6 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.gds
-
-# The partition's abstract with its obstructions clipped to the outline, so
-# that the bus pins on its edge can be reached from the spine
-$(PARTITION_LEF): $(LP)/lane_pair.lef flow/simd_array/partition_abstract.py
-	@mkdir -p $(@D)
-	python3 flow/simd_array/partition_abstract.py $< $@
-
-# The partition's typical timing view, for the power and clock slew of the
-# top's sign-off
-$(TOP)/lane_pair_tt.lib: $(LP)/6_final.odb $(LP)/6_final.spef $(LP)/views.sdc flow/simd_array/partition_typical.tcl
-	@mkdir -p $(@D)
-	FINAL=$(LP)/6_final.odb SPEF=$(LP)/6_final.spef SDC=$(LP)/views.sdc OUT=$@ \
-	  $(call layout,flow/simd_array/partition_typical.tcl,$(TOP)/lane_pair_tt.log)
 
 # floorplan: L outline, partition sites, regions, pins, ties, scan swap
 $(TOP)/2_floorplan.key: $(TOP)/1_synth.v $(PARTITION_LEF) $(PARTITION_LIB_SS) $(TOP_SDC) flow/simd_array/floorplan.tcl \
@@ -126,7 +113,11 @@ top-bumps: $(TOP)/power_sources.toml
 $(TOP)/power_sources.toml: $(TOP)/2_pdn.odb $(LP)/2_floorplan.def flow/simd_array/bumps.tcl flow/simd_array/settings.tcl
 	GRID=$< PARTITION_DEF=$(LP)/2_floorplan.def OUT=$@ $(call layout,flow/simd_array/bumps.tcl,$(TOP)/bumps.log)
 
-top-signoff: $(TOP)/6_final.gds $(TOP)/lane_pair_tt.lib
+# The partition's own sign-off run comes first: its power is what the top's
+# drop analysis puts on each partition.
+top-signoff: $(TOP)/6_final.gds $(LP)/lane_pair_tt.lib
+	@test -f build/signoff/lane_pair/report.json || \
+	  { echo "top-signoff: no build/signoff/lane_pair/report.json; run the partition's sign-off first"; exit 1; }
 	signoff run signoff/simd_array.toml -j 8 --out build/signoff/simd_array
 
 # Flat timing of the top and its eight partitions from both levels' sign-off

@@ -62,16 +62,14 @@ load_ff = 10
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
-# The partition's views come from its own layout: its GDS and a timing view
-# for each corner, written one corner a session. Before the partition is
-# routed, -D lane_pair_views=FOLDER points them elsewhere. The abstract is the
-# top's copy with the obstructions clipped to the outline, which the top's
-# layout was made with, and the typical view is written by the top's flow.
+# The partition's views come from its own layout: its abstract, its GDS and a
+# timing view for each corner, written one corner a session. Before the
+# partition is routed, -D lane_pair_views=FOLDER points them elsewhere.
 [[macro]]
 name = "lane_pair"
-lef = "build/simd_array/lane_pair.lef"
+lef = "$lane_pair_views/lane_pair.lef"
 gds = "$lane_pair_views/6_final.gds"
-lib = { slow = "$lane_pair_views/lane_pair_ss.lib", typical = "build/simd_array/lane_pair_tt.lib", fast = "$lane_pair_views/lane_pair_ff.lib" }
+lib = { slow = "$lane_pair_views/lane_pair_ss.lib", typical = "$lane_pair_views/lane_pair_tt.lib", fast = "$lane_pair_views/lane_pair_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,6 +5,7 @@ source flow/kit.tcl
 source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/simd_array/constraints.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(PLACED)
 read_top_corners
@@ -44,10 +45,10 @@ proc hold_shortfall {} {
 
 set best {}
 foreach max_skew $clock_max_skews {
-  begin_trial
+  trial_begin
   build_tree $max_skew
   set shortfall [hold_shortfall]
-  end_trial -undo
+  trial_undo
   puts [format "clock tree: skew limit %s ps, hold missed by %.0f ps in total" $max_skew $shortfall]
   if {$best eq "" || $shortfall > [lindex $best 1]} { set best [list $max_skew $shortfall] }
 }

@@ -264,21 +264,23 @@ region stations_west [spine_box [mean_center {3 4 5 6 7}] $station_span] {u_bc_w
 
 # Pair nodes in the channel between their partitions, the P0 to P3 quad with
 # the (P2,P3) pair at the inner corner, the P4 to P7 quad between P7 and the hub.
+# The station after pair node 0 halves its hop to the corner from the P1, P2
+# channel; the other stations stand with their quad node.
 region reduction_p0_p1 [channel_box 1 0 $node_depth] {u_red.g_pair[0].}
-region reduction_corner [channel_box 3 2 $node_depth] {u_red.g_pair[1]. u_red.g_quad[0].}
+region reduction_p1_p2 [channel_box 2 1 $node_depth] {u_red.g_hop[0].}
+region reduction_corner [channel_box 3 2 $node_depth] {u_red.g_pair[1]. u_red.g_hop[1]. u_red.g_quad[0].}
 region reduction_p4_p5 [channel_box 5 4 $node_depth] {u_red.g_pair[2].}
 region reduction_p6_p7 [channel_box 6 7 $node_depth] {u_red.g_pair[3].}
 set hub_x [column_x $hub_column]
 set p7_edge [um [[[dict get $partitions 7] getBBox] xMax]]
-region reduction_p7_hub [list $p7_edge [expr {$spine_bottom - $node_depth}] $hub_x $spine_bottom] {u_red.g_quad[1].}
+region reduction_p7_hub [list $p7_edge [expr {$spine_bottom - $node_depth}] $hub_x $spine_bottom] \
+  {u_red.g_hop[2]. u_red.g_hop[3]. u_red.g_quad[1].}
 
 region hub [list $hub_x 0 $notch_x $notch_y] {u_issue. u_io. u_ahb. u_cross. u_ctrl. u_reset. u_bc_hub. u_iq_hub. u_sc_hub. u_red.u_root. u_red.u_result u_red.res_}
 
 # Pins
 #
-# Every port faces the controller tile across the notch: AXI along the hub's
-# east edge, downwards from the inner corner, and all other ports along the
-# arm's south edge within reach of the corner, clocks and resets first.
+# Every port faces the controller tile across the notch.
 proc bit_index {name} {
   if {[regexp {\[(\d+)\]$} $name -> bit]} { return $bit }
   return -1
@@ -329,20 +331,17 @@ proc lay_pins {names layers axis start step fixed inward} {
   return [expr {$start + $slot * $step}]
 }
 
-set arm_ports [port_list {clk rst_n hclk hresetn axi_aresetn op_valid op_ready op_data* op_scalar* res_* ahb_* scan_en scan_in* scan_out*}]
-set arm_step 0.096
-set arm_end [lay_pins $arm_ports $arm_pin_layers x [expr {$notch_x + 0.5}] $arm_step $notch_y 1]
-if {$arm_end > $notch_x + $arm_pin_reach} {
-  error [format "floorplan: arm pins reach %.1f um past the corner" [expr {$arm_end - $notch_x}]]
-}
-
+# All ports stand on the hub's east edge, downwards from the inner corner:
+# clocks, resets and the scan enable, the op link, the result, AHB and scan
+# chains, then AXI. Ports on the arm's south edge drew the hub's wires round
+# the corner, where global routing asked for ten times the tracks there were.
+set control_ports [port_list {clk rst_n hclk hresetn axi_aresetn scan_en op_valid op_ready op_data* op_scalar* res_* ahb_* scan_in* scan_out*}]
 set axi_ports [lmap name [port_list {axi_aw* axi_w* axi_b* axi_ar* axi_r*}] {
-  if {$name in $arm_ports} continue
+  if {$name in $control_ports} continue
   set name
 }]
-set hub_step 0.288
-set hub_end [lay_pins $axi_ports $hub_pin_layers y [expr {$notch_y - 0.5}] -$hub_step $notch_x -1]
-if {$hub_end < 0.5} { error "floorplan: AXI pins run past the hub's east edge" }
+set hub_end [lay_pins [concat $control_ports $axi_ports] $hub_pin_layers y [expr {$notch_y - 0.5}] -$hub_step $notch_x -1]
+if {$hub_end < 0.5} { error "floorplan: the ports run past the hub's east edge" }
 
 set placed 0
 foreach bterm [$block getBTerms] {
@@ -350,8 +349,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "floorplan: port [$bterm getName] has no pin" }
   incr placed
 }
-puts [format "floorplan: %d pins, arm edge %.1f um from the corner, hub edge %.1f um" \
-  $placed [expr {$arm_end - $notch_x}] [expr {$notch_y - $hub_end}]]
+puts [format "floorplan: %d pins over %.1f um of the hub's east edge" $placed [expr {$notch_y - $hub_end}]]
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -32,7 +32,7 @@ if {$::env(PARTITION_LIB) ne ""} {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 global_connect

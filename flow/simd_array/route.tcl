@@ -5,6 +5,7 @@ source flow/kit.tcl
 source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/simd_array/constraints.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(TREE)
 read_top_corners
@@ -69,8 +70,7 @@ detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
 # estimates had met, and slews up to 15% over the limit where weak station
 # flops drive the long hops. The repair routes its edits and extracts again.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
-  -route_args [list -output_drc $::env(OUT)_drc.rpt]
+repair_extracted $rules "" $hold_margin [list -output_drc $::env(OUT)_drc.rpt]
 
 set markers 0
 if {[file exists $::env(OUT)_drc.rpt]} {
