@@ -21,7 +21,7 @@ clocked about 70 ps after the registers that feed them::
    -55.52   slack (VIOLATED)
 
 With a hold margin of 15 ps, hold repair then stopped at its buffer limit
-(4,388 buffers, RSZ-0508), setup fell to +0.6 ps and hold still missed by
+(4,388 buffers), setup fell to +0.6 ps and hold still missed by
 15.8 ps. Left on the clock net, the SRAMs get leaves of their own from the
 tree builder at 238 to 243 ps, within the registers' 224 to 242 ps, and the
 SRAM inputs miss hold by 13 to 21 ps before repair. The pins now stay on the
@@ -52,8 +52,7 @@ Parasitics and constraints
 
 The first final report read -16 ps of hold on the input ports, where the
 repair on extracted wires had read +8 ps. ``extract_parasitics`` alone does
-not hand its result to the timer, so that report ran without wires
-(STA-9772). The final stage now writes the SPEF, reads it, reads the
+not hand its result to the timer, so that report ran without wires. The final stage now writes the SPEF, reads it, reads the
 constraints (whose port budgets pick their reference register from the timed
 tree, as at sign-off) and reads the SPEF again, since reading constraints
 drops the parasitics.
@@ -136,7 +135,7 @@ parasitics (placement estimates after the tree, global routes, extraction).
      - 1.0%
 
 Global routing ends with 17 gcell edges one track over the adjusted
-capacity, all with free tracks (GRT-9010), on the gcell column at
+capacity, all with free tracks, on the gcell column at
 x = 60.4 to 61.0 um under the odd lane's SRAM column, and none over the full
 capacity. Detailed routing closes with no marker in 9 s, so the reserves
 (M2 0.4, M3 0.3, M4 0.15, M5 0.2) were left as they are.

@@ -13,10 +13,9 @@ Floorplan and grid
 
 A rail that lies on the outline is trimmed away by the grid generator. With
 the notch's top edge on the boundary of the spine's first row, that row's
-ground rail was dropped over the arm, and the grid check failed::
-
-    [WARNING PSM-0039] Unconnected instance TAP_TAPCELL_ROW_432_3_9799/VSS at location (270.648um, 116.640um).
-    [ERROR PSM-0069] Check connectivity failed on VSS.
+ground rail was dropped over the arm, and the grid check failed on VSS,
+with the tap cell at (270.648, 116.640) um unconnected (the log's lines are
+in ``tools/log_excerpts.rst``).
 
 The notch edge now stands half a row below the spine, so that rail lies
 inside the die, and both nets pass ``check_power_grid``.
@@ -94,10 +93,8 @@ Routing
 Global routing overflowed nowhere (3,758 gcell edges over the adjusted
 capacity, none over the full one). Detailed routing stopped after four
 rounds with 17,253 violations, which the router put down to wires at
-obstructions, pins and supply wires over the partitions::
-
-    [WARNING DRT-9910] 17253 violations are left after 4 rounds; this layout does not close.
-    [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move. Cure: fewer wires over blocks (most over u_part1) ...
+obstructions, pins and supply wires over the partitions, most over u_part1
+(``tools/log_excerpts.rst``).
 
 The likely cause is the mesh's via stacks from M8 down to the partitions'
 M5 straps, which cut M6 and M7 over every partition. The next attempt should

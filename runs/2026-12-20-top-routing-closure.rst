@@ -39,11 +39,9 @@ the strip below the pins as well. Only supply metal lies outside the
 outline (checked on the partition's routed database), and it is in the
 abstract already as the VDD and VSS pins.
 
-At the ports the router itself named the cause::
-
-    [WARNING DRT-9950] 1472 violations lie between ports or fixed metal and
-    a notch of the die, which counts as an obstruction (first: ahb_haddr[0]).
-
+At the ports the router itself named the cause: 1,472 violations lay
+between ports or fixed metal and the notch of the die, which it counts as an
+obstruction, the first at ``ahb_haddr[0]`` (``tools/log_excerpts.rst``).
 Every port touched the notch edge, which the router treats as an
 obstruction, and broke a short and an end-of-line rule against it.
 
@@ -121,7 +119,7 @@ derate, while the capturing register is clocked at the late one, so
    * - figure
      - first layout
      - this run
-   * - spread of the top's ``clk`` registers (CTS-0928)
+   * - spread of the top's ``clk`` registers (tree builder's report)
      - 202.7 ps
      - 114.9 ps
    * - hold buffers behind the tree
@@ -175,7 +173,7 @@ faults of the layout flow, each fixed before the next run:
   remaining inputs at their pins after hold repair, and the repair on
   extracted wires keeps its design repair. Buffering every port at
   placement instead put 600 cells at the inner corner and global routing
-  overflowed there (``GRT-0232``).
+  overflowed there and the run stopped.
 * ``crossings`` and ``structure``: entries of ``signoff/simd_array.toml``
   that named registers the RTL no longer has, and the ports that the
   interface fixes or leaves unread (listed under ``[[allow]]`` with the
