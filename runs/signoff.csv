@@ -1,20 +1,20 @@
 name,figure,value
 lane_pair,bench_beats_per_cycle,1
-lane_pair,bench_cycles,23090
+lane_pair,bench_cycles,23092
 lane_pair,bench_fma_per_cycle,16
 lane_pair,bench_handover_cycles,1
-lane_pair,bench_op_to_result_cycles,14
-lane_pair,bench_workload_from_ns,1700.9
-lane_pair,bench_workload_to_ns,20903.5
-lane_pair,cell_area_um2,3640.82
+lane_pair,bench_op_to_result_cycles,15
+lane_pair,bench_workload_from_ns,1703.2
+lane_pair,bench_workload_to_ns,20905.7
+lane_pair,cell_area_um2,3647.99
 lane_pair,core_area_um2,8734
 lane_pair,die_area_um2,8734
 lane_pair,excepted_endpoints,0
 lane_pair,exceptions,2
-lane_pair,hold_slack_ns,0.009985
+lane_pair,hold_slack_ns,0.009672
 lane_pair,period_ns,1.111
-lane_pair,power_mw,31.7173
-lane_pair,setup_slack_ns,0.049552
+lane_pair,power_mw,31.811
+lane_pair,setup_slack_ns,0.06425
 lane_pair,synth_cells,19708
 lane_pair,timed_endpoints,18274
-lane_pair,wire_length_um,157335
+lane_pair,wire_length_um,157485
