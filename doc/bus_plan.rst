@@ -10,8 +10,9 @@ its buses in the spine and channels on M2 to M7 and over the partitions on
 M6 (horizontal) and M7 (vertical). M8 and M9 carry the supply mesh only. No
 bus passes through a partition.
 
-The figures below were measured with ``flow/simd_array/bus_report.tcl`` on
-the routed top (``build/simd_array/6_final.odb``), extracted with the kit's
+The figures below were measured with ``flow/simd_array/bus_report.tcl``
+(``make bus-report``) on the routed top of ``aeabff4``
+(``build/simd_array/6_final.odb``), extracted with the kit's
 rules, with the partitions' routed timing views. A length is the Manhattan
 distance between the centres of the sending registers or pins and the
 receiving ones. A slack is the worst setup slack of the hop's endpoints over
@@ -110,50 +111,50 @@ partitions see the same latency.
      - request (um / ps)
      - scatter (um / ps)
    * - hub to east station
-     - 160 / 772
-     - 205 / 751
-     - 208 / 548
+     - 130 / 814
+     - 178 / 800
+     - 192 / 492
    * - hub to west station
-     - 114 / 796
-     - 209 / 773
-     - 103 / 548
+     - 99 / 789
+     - 181 / 784
+     - 88 / 492
    * - east station and P0
-     - 114 / 784
-     - 104 / 749
-     - 89 / 673
+     - 134 / 697
+     - 125 / 733
+     - 109 / 681
    * - east station and P1
-     - 26 / 808
-     - 16 / 770
-     - 9 / 713
+     - 47 / 723
+     - 37 / 756
+     - 22 / 720
    * - east station and P2
-     - 72 / 795
-     - 85 / 769
-     - 97 / 628
+     - 50 / 788
+     - 64 / 778
+     - 78 / 676
    * - west station and P3
-     - 104 / 780
-     - 100 / 791
-     - 118 / 516
+     - 79 / 823
+     - 82 / 782
+     - 97 / 530
    * - west station and P4
-     - 16 / 800
-     - 13 / 810
-     - 30 / 529
+     - 17 / 829
+     - 18 / 766
+     - 9 / 584
    * - west station and P5
-     - 84 / 780
-     - 85 / 786
-     - 70 / 528
+     - 105 / 806
+     - 106 / 743
+     - 92 / 590
    * - west station and P6
-     - 94 / 780
-     - 86 / 786
-     - 65 / 532
+     - 118 / 806
+     - 105 / 743
+     - 87 / 634
    * - west station and P7
-     - 6 / 823
-     - 14 / 810
-     - 32 / 548
+     - 30 / 829
+     - 17 / 770
+     - 9 / 656
 
-Every hop of these three buses has more than 500 ps of slack after routing,
+Every hop of these three buses has more than 490 ps of slack after routing,
 so neither needs the spare broadcast cycle. The scatter hops are the
-tightest (516 ps from P3 into the west station, 548 ps into the hub),
-because each station ORs its partitions' words before its register.
+tightest (492 ps into the hub from both stations), because each station ORs
+its partitions' words before its register.
 
 Reduction tree
 --------------
@@ -165,36 +166,54 @@ Reduction tree
      - length (um)
      - slack (ps)
    * - P0, P1 to pair node 0
-     - 60, 41
-     - 200, 206
+     - 59, 40
+     - 217, 220
    * - P2, P3 to pair node 1
-     - 70, 58
-     - 190, 176
+     - 75, 62
+     - 48, 86
    * - P4, P5 to pair node 2
-     - 56, 46
-     - 150, 161
+     - 58, 46
+     - 258, 282
    * - P6, P7 to pair node 3
-     - 62, 43
-     - 144, 153
-   * - pair node 0 to quad node 0
-     - 176
-     - 243
-   * - pair node 1 to quad node 0
-     - 15
-     - 243
-   * - pair nodes 2, 3 to quad node 1
-     - 113, 91
-     - 144
+     - 60, 45
+     - 188, 201
+   * - pair node 0 to station 0
+     - 90
+     - 840
+   * - station 0 to quad node 0
+     - 90
+     - 121
+   * - pair node 1 to station 1
+     - 7
+     - 948
+   * - station 1 to quad node 0
+     - 16
+     - 121
+   * - pair node 2 to station 2
+     - 114
+     - 803
+   * - station 2 to quad node 1
+     - 4
+     - 121
+   * - pair node 3 to station 3
+     - 91
+     - 824
+   * - station 3 to quad node 1
+     - 6
+     - 121
    * - quad nodes to root
-     - 30
-     - 142
+     - 57
+     - 160
 
 Each node compares or adds after its input wire, so a node's slack is set
-by its 32-bit compare and add rather than by the wire. The root is the
-tightest hop at 142 ps. The 176 um wire from pair node 0 at the far end of
-the arm, which read -153 ps on global routes before repair in the first
-layout, meets with 243 ps once repaired and routed, so none of the three
-spare reduction cycles is spent on a station.
+by its 32-bit compare and add rather than by the wire, and a station, which
+only registers, keeps 800 ps or more even 114 um from its pair node. The
+tightest hop is P2 into pair node 1 at the inner corner (48 ps), then the
+stations into their quad nodes (121 ps). In the first layouts the 176 um
+hop from pair node 0 to quad node 0 met by 243 ps in the flow's own timing
+but missed by 41.9 ps at sign-off, where the two ends were clocked 82 ps
+apart. One of the three spare reduction cycles now goes to a station
+after each pair node, and two remain.
 
 Neighbor chain
 --------------
@@ -207,13 +226,13 @@ Neighbor chain
      - slack (ps)
    * - P0 to P1 through P4 to P5 (top row)
      - 10.0 each
-     - 724 to 730
+     - 684 to 715
    * - P5 to P6 (corner at the L's left end)
      - 14.8
-     - 727
+     - 719
    * - P6 to P7
      - 10.0
-     - 729
+     - 715
 
 The corner hop is a plain wire between facing pins, as the other hops are.
 
@@ -221,7 +240,8 @@ Layers
 ------
 
 The last hop of each bus, from its station or node to the partition pins,
-was measured on the routed top as the share of its wire on each layer. The
+was measured on the routed top of ``db02793`` as the share of its wire on
+each layer; it was not measured again on the later layout. The
 pins are on M5 (bus pins) and M4 (neighbor pins), and the stretches along
 the spine and over the partitions run on M6 and M7.
 

@@ -184,7 +184,8 @@ Reduction tree
 
 Each value climbs the tree with its active bit. The partition node combines
 the two lanes, three levels in the top combine partitions, and the result
-register drives the port. The tree supports integer add, signed and FP32
+register drives the port. A station register between each pair node and its
+quad node splits the long hop from the far end of the arm. The tree supports integer add, signed and FP32
 min and max, and OR, and reports the winning lane.
 
 Fixed latencies
@@ -202,17 +203,21 @@ Fixed latencies
      - 5
      - 6
    * - reduction: lane reduction register to result register
-     - partition node, three tree levels, result register
-     - 5
+     - partition node, pair node, station, quad node, root, result register
+     - 6
      - 8
    * - neighbor hop, also across partitions and at the corner
      - output register, wire, one mux, input register
      - 1
      - 1
 
-The spare broadcast cycle and the three spare reduction cycles are kept for
-stations that layout may call for. The latency bench measures both through
-kept register names, at RTL and on the final netlists.
+The first layout spent one of the three spare reduction cycles on a station
+between each pair node and its quad node, because the hop from pair node 0
+at the far end of the arm to the inner corner (176 um) missed setup by
+42 ps at the slow corner. The spare broadcast cycle and the two remaining
+reduction cycles are kept for stations that layout may call for. The
+latency bench measures both through kept register names, at RTL and on the
+final netlists.
 
 Floorplan
 ---------
@@ -237,9 +242,11 @@ The neighbor chain runs from P0 at the far end of the arm along the top row
 to P5, turns down into P6 and ends at P7 beside the hub. The top row is
 mirrored left to right (FN) and the bottom row top to bottom (FS), so every
 partition's bus pins face the spine and the corner hop from P5 to P6 is
-about 20 um long. All external pins sit on the notch's two inner edges:
-AXI on the hub's east edge, and the op link, result and AHB pins on the
-arm's south edge within 40 um of the inner corner.
+about 20 um long. All external pins sit on the hub's east edge, which faces
+the controller tile across the notch: clocks, resets, the op link, the
+result, AHB and scan from the inner corner downwards, then AXI. The first
+layouts put every port but AXI on the arm's south edge, and the wires from
+the hub to them crowded the inner corner.
 
 First size
 ~~~~~~~~~~
@@ -257,9 +264,12 @@ covers about 97,460 um2 (``runs/2026-12-20-top-routing-closure.rst``).
 Partition
 ~~~~~~~~~
 
-Each lane's two SRAMs are stacked in one column (16.72 x 43.2 um) in the
+Each lane's two SRAMs are stacked in one column (16.72 x 43.97 um) in the
 north part of the partition, the even lane's column at the west edge and
-the odd lane's at the east edge. Four macros in a row would need 86 um
+the odd lane's at the east edge. The two macros of a column stand 0.768 um
+apart, one period of their supply bars, and the partition's M5 straps keep
+at least 1.8 um from both pin edges, so that no supply via lands beside an
+SRAM pin. Four macros in a row would need 86 um
 with their pins facing south, more than the partition is wide. Each column
 turns its pin edge (M4, one long side of the macro) towards its lane's
 logic, with about 8 um of channel for pin escape and for the hold buffers
@@ -297,7 +307,7 @@ Bus plan
    * - reduction
      - 32 value, lane, active, op and valid per partition
      - pairs (P0,P1), (P2,P3), (P4,P5), (P6,P7), then (P0 to P3) near the corner and (P4 to P7) near P7, root in the hub
-     - the tree nodes are the stations
+     - the tree nodes, and one station between each pair node and its quad node
 
 The measured wire lengths, slack per hop and layer use are in
 ``doc/bus_plan.rst`` once the top is routed.

@@ -122,3 +122,10 @@ port-skew-bad:
 	  cat $(CHECKS)/skew_bad.log; echo "port-skew passed without the skew figures"; exit 1; fi
 	@grep -E '^FAIL' $(CHECKS)/skew_bad.log
 	@echo "port-skew refused tests/cases/bad_skew, as it must"
+
+# Length and slack of every hop of the long buses on the routed top, for
+# doc/bus_plan.rst
+.PHONY: bus-report
+bus-report:
+	LAYOUT=$(TOP)/6_final.odb $(TOP_VIEWS) $(call layout,flow/simd_array/bus_report.tcl,$(TOP)/bus_report.log)
+	@grep '^bus' $(TOP)/bus_report.log

@@ -79,7 +79,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
     hop reduction [get_pins u_part$part/red_*] [flops u_red.g_pair\[$pair\].] [get_pins u_part$part/red_*] "P$part to pair $pair"
   }
   set quad [expr {$pair / 2}]
-  hop reduction [flops u_red.g_pair\[$pair\].] [flops u_red.g_quad\[$quad\].] [flops u_red.g_quad\[$quad\].] "pair $pair to quad $quad"
+  hop reduction [flops u_red.g_pair\[$pair\].] [flops u_red.g_hop\[$pair\].] [flops u_red.g_hop\[$pair\].] "pair $pair to station $pair"
+  hop reduction [flops u_red.g_hop\[$pair\].] [flops u_red.g_quad\[$quad\].] [flops u_red.g_quad\[$quad\].] "station $pair to quad $quad"
 }
 hop reduction [flops u_red.g_quad\[0\].] [flops u_red.u_root.] [flops u_red.u_root.] "quads to root"
 
