@@ -13,9 +13,18 @@ proc trial_undo {} {
 
 # Repair on extracted wires: each round extracts, repairs, routes its edits
 # and is kept only if it gains. An empty setup margin keeps the default.
-proc repair_extracted {rules setup_margin hold_margin route_args} {
-  set options [list -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin -route_args $route_args]
+# Design margins go to the design repair of slews and loads, and an exact
+# extraction prices every net rather than those that decide timing and a
+# sample.
+proc repair_extracted {rules setup_margin hold_margin route_args {design_margins {}} {exact 0}} {
+  set extract [list -ext_model_file $rules]
+  if {$exact} { lappend extract -exact }
+  set options [list -extract_args $extract -hold_margin $hold_margin -route_args $route_args]
   if {$setup_margin ne ""} { lappend options -setup_margin $setup_margin }
+  if {[llength $design_margins]} {
+    lassign $design_margins slew load
+    lappend options -design_args [list -slew_margin $slew -cap_margin $load]
+  }
   repair_routed_timing {*}$options
 }
 
