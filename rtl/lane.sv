@@ -266,8 +266,6 @@ module lane
       .wdata(ram_wdata),
       .rdata(bank_rdata[k])
     );
-
-    bank_conflict: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(io_use[k] && compute_use[k]));
   end
 
   assign bank0_rdata = bank_rdata[0];

@@ -49,6 +49,17 @@ if verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     grep '^lane_pair\|ERROR' "$log" | head -n 20
     count "Verilator part $part" "$log"
   done
+
+  # The bank check must fail on a forced conflict.
+  log="$build/bank_conflict_bad.log"
+  "$build/obj/tb_lane_pair" +part=0 +seed="$seed" +force_bank_conflict > "$log" 2>&1 || true
+  if grep -q 'I/O and compute use bank mask' "$log" && ! grep -Eq ' 0 errors$' "$log"; then
+    echo "bank check fails on a forced conflict, as it must"
+    passed=$((passed + 1))
+  else
+    echo "bank check missed a forced conflict"
+    failed=$((failed + 1))
+  fi
 else
   cat "$build/build.log"
   echo "Verilator build failed"

@@ -135,6 +135,42 @@ module tb_lane_pair;
       fail($sformatf("%s: got %h, expected %h", what, got, want));
   endfunction
 
+  // Bank ownership
+  // I/O and compute never use one bank in the same cycle. The check starts
+  // once the lanes have seen their reset, because a random start state may
+  // show anything before that. +force_bank_conflict forces one conflict
+  // after reset, so the check is seen to fail.
+  bit lanes_reset;
+  bit force_bank_conflict;
+
+  always @(posedge clk) begin
+    if (u_dut.u_lane_even.rst === 1'b1 && u_dut.u_lane_odd.rst === 1'b1)
+      lanes_reset <= 1'b1;
+    if (lanes_reset && u_dut.u_lane_even.rst === 1'b0) begin
+      checks++;
+      if ((u_dut.u_lane_even.io_use & u_dut.u_lane_even.compute_use) != 2'b00)
+        fail($sformatf("even lane: I/O and compute use bank mask %b together",
+          u_dut.u_lane_even.io_use & u_dut.u_lane_even.compute_use));
+      if ((u_dut.u_lane_odd.io_use & u_dut.u_lane_odd.compute_use) != 2'b00)
+        fail($sformatf("odd lane: I/O and compute use bank mask %b together",
+          u_dut.u_lane_odd.io_use & u_dut.u_lane_odd.compute_use));
+    end
+  end
+
+  initial begin
+    force_bank_conflict = $test$plusargs("force_bank_conflict");
+    if (force_bank_conflict) begin
+      wait (lanes_reset && u_dut.u_lane_even.rst === 1'b0);
+      repeat (20) @(posedge clk);
+      @(negedge clk);
+      force u_dut.u_lane_even.io_use = 2'b01;
+      force u_dut.u_lane_even.compute_use = 2'b01;
+      @(negedge clk);
+      release u_dut.u_lane_even.io_use;
+      release u_dut.u_lane_even.compute_use;
+    end
+  end
+
   // op encoding
 
   function automatic logic [63:0] make_op(logic [5:0] opcode, int rd, int ra, int rb, int rc,
