@@ -69,8 +69,12 @@ detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
 # Extraction found hold 40 ps short on a few scan and crossing paths that the
 # estimates had met, and slews up to 15% over the limit where weak station
 # flops drive the long hops. The repair routes its edits and extracts again.
+# Every net is extracted exactly, and slews, loads and setup keep a margin,
+# because sign-off still found 22 slews up to 34% over and an input path
+# 18 ps short where a sampled extraction had seen them met.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_extracted $rules "" $hold_margin [list -output_drc $::env(OUT)_drc.rpt]
+repair_extracted $rules $routed_setup_margin $hold_margin [list -output_drc $::env(OUT)_drc.rpt] \
+  [list $slew_margin $cap_margin] 1
 
 set markers 0
 if {[file exists $::env(OUT)_drc.rpt]} {
