@@ -208,3 +208,66 @@ partitions' or the taps'.
      - 0
      - 0
      - 3,641
+   * - ``2026-12-20-top-ir`` (trial, strap pins in 20 pieces)
+     - ``simd_array``
+     - detailed route, sign-off's ir check only (VDD 1.21%, VSS 1.35%)
+     - 0.1
+     - 0
+     - 10.4
+     - 0 (4,643 gcell edges over the adjusted capacity, none over the full)
+     - 0
+     - not read
+   * - ``2026-12-20-lane-pair-drc-and-views`` (port buffers before the second placement pass)
+     - ``lane_pair``
+     - sign-off, SIGNOFF PASS, not kept
+     - 39.8
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 3,651
+   * - ``2026-12-20-lane-pair-drc-and-views``
+     - ``lane_pair``
+     - sign-off, SIGNOFF PASS, recorded
+     - 64.3
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 3,648
+   * - ``2026-12-20-top-station-and-ports`` (design repair on global routes)
+     - ``simd_array``
+     - global route, stopped by congestion at the inner corner after repair
+     - -103.5
+     - -2,020
+     - -19.7
+     - 0 before repair (3,284 gcell edges over the adjusted capacity), stopped after it
+     - not routed
+     - 4,116
+   * - ``2026-12-20-top-station-and-ports`` (ports on the hub's edge)
+     - ``simd_array``
+     - global route, stopped the same way
+     - -141.9
+     - -23,262
+     - -33.9
+     - 0 before repair (2,226 edges over the adjusted capacity), stopped after it
+     - not routed
+     - 4,310
+   * - ``2026-12-20-top-station-and-ports`` (old partition views)
+     - ``simd_array``
+     - detailed route, repaired on extracted wires
+     - 1.3
+     - 0
+     - 10.2
+     - 0 (1,731 edges over the adjusted capacity)
+     - 0
+     - 4,546
+   * - ``2026-12-20-top-station-and-ports``
+     - ``simd_array``
+     - detailed route, repaired on extracted wires
+     - 1.7
+     - 0
+     - 10.0
+     - 0 (3,028 edges over the adjusted capacity, none over the full)
+     - 0
+     - 4,440
