@@ -69,10 +69,14 @@ detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
 # Extraction found hold 40 ps short on a few scan and crossing paths that the
 # estimates had met, and slews up to 15% over the limit where weak station
 # flops drive the long hops. The repair routes its edits and extracts again.
-# Every net is extracted exactly, and slews, loads and setup keep a margin,
-# because sign-off still found 22 slews up to 34% over and an input path
-# 18 ps short where a sampled extraction had seen them met.
+# Every net is extracted exactly, and slews, loads and setup keep a margin:
+# sign-off found an AXI input path 18 ps short that the repair had met.
+#
+# The scan flops stay barred from synthesis, but the repair may size them up:
+# station flops of the smallest size drove wires that congestion had sent
+# round the spine, 40% over the slew limit, and no buffer could be routed in.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}]
 repair_extracted $rules $routed_setup_margin $hold_margin [list -output_drc $::env(OUT)_drc.rpt] \
   [list $slew_margin $cap_margin] 1
 
