@@ -17,13 +17,14 @@ TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB="$(PARTITION_LIB_SS)" P
 # Detailed routing is the one stage that runs on 8 threads.
 ROUTE_THREADS := 8
 
-.PHONY: top-floorplan top-place top-cts top-route top-final top-image top-picture top-bumps top-signoff top-flat-timing \
+.PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-image top-picture top-bumps top-signoff top-flat-timing \
         top-flat-timing-bad
 
 top-floorplan: $(TOP)/2_pdn.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.gds
 
 # floorplan: L outline, partition sites, regions, pins, ties, scan swap
@@ -74,12 +75,23 @@ $(TOP)/5_route.odb: $(TOP)/5_route.key
 	  $(call layout,flow/simd_array/route.tcl,$(TOP)/5_route.log))
 	@grep '^figure' $(TOP)/5_route.log
 
+# slew ECO on the routed database: drivers sized up, their nets routed again
+$(TOP)/5_eco.key: $(TOP)/5_route.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(TOP_SDC) flow/simd_array/eco.tcl \
+                  flow/simd_array/report.tcl $(TOP_FLOW) FORCE
+	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
+
+$(TOP)/5_eco.odb: private THREADS := $(ROUTE_THREADS)
+$(TOP)/5_eco.odb: $(TOP)/5_eco.key
+	$(call timed,eco,ROUTED=$(TOP)/5_route.odb $(TOP_VIEWS) OUT=$(TOP)/5_eco \
+	  $(call layout,flow/simd_array/eco.tcl,$(TOP)/5_eco.log))
+	@grep -E '^eco: [0-9]|^figure' $(TOP)/5_eco.log
+
 # final views: fill, DEF, netlist, and the GDS with the partition's merged in
-$(TOP)/6_final.key: $(TOP)/5_route.odb $(PARTITION_GDS) flow/simd_array/final.tcl flow/simd_array/stream.py $(TOP_FLOW) FORCE
+$(TOP)/6_final.key: $(TOP)/5_eco.odb $(PARTITION_GDS) flow/simd_array/final.tcl flow/simd_array/stream.py $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
 
 $(TOP)/6_final.odb: $(TOP)/6_final.key
-	$(call timed,final,ROUTED=$(TOP)/5_route.odb OUT=$(TOP)/6_final \
+	$(call timed,final,ROUTED=$(TOP)/5_eco.odb OUT=$(TOP)/6_final \
 	  $(call layout,flow/simd_array/final.tcl,$(TOP)/6_final.log))
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb

@@ -1,0 +1,126 @@
+# simd_array slew ECO on the routed database: every driver whose net breaks
+# the slew limit, less a margin, on extracted wires is sized up in place,
+# legalized, and its nets and those of the cells that moved are routed again.
+
+source flow/simd_array/settings.tcl
+source flow/kit.tcl
+source flow/strict_sdc.tcl
+source flow/checks.tcl
+source flow/simd_array/constraints.tcl
+
+read_db $::env(ROUTED)
+read_top_corners
+read_top_tree_sdc $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(OUT)_before.spef
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+
+# Pins over the limit less the margin, at the slow corner
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+
+# The next size of a cell's own family and threshold, at least twice its drive
+proc larger_cell {master} {
+  if {![regexp {^(.+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> family drive suffix flavour]} { return "" }
+  foreach size {2 3 4 5 6 8 10 12 16 20 24} {
+    if {$size < 2 * $drive} continue
+    foreach name [list ${family}x${size}${suffix}_${flavour} ${family}x${size}_${flavour}] {
+      if {[llength [get_lib_cells -quiet $name]]} { return $name }
+    }
+  }
+  return ""
+}
+
+set target [expr {320 - $slew_margin}]
+set violators [slew_violators $target]
+puts [format "eco: %d pins over %d ps before" [llength $violators] $target]
+
+unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}]
+set resized {}
+foreach name $violators {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} { error "eco: pin $name not found" }
+  if {[get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $driver] != 1} { error "eco: no single driver for $name" }
+  set inst [get_cells -of_objects $driver]
+  set inst_name [get_full_name $inst]
+  if {$inst_name in $resized} continue
+  set master [get_property $inst ref_name]
+  set bigger [larger_cell $master]
+  if {$bigger eq ""} {
+    puts "eco: $inst_name ($master) has no larger size, left for the report"
+    continue
+  }
+  replace_cell $inst $bigger
+  puts "eco: $inst_name $master -> $bigger for $name"
+  lappend resized $inst_name
+}
+
+# Legal placement, and the wires of every net that touches a changed or moved cell
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name ni $resized && [dict get $before $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts [format "eco: %d cells sized up, %d nets routed again" [llength $resized] [dict size $touched]]
+
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
+
+set markers 0
+if {[file exists $::env(OUT)_drc.rpt]} {
+  set report [open $::env(OUT)_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match {*violation type*} $line]} { incr markers }
+  }
+  close $report
+}
+puts "figure router_violations $markers"
+check_supplies_connected
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+
+extract_parasitics -ext_model_file $rules
+write_spef $::env(OUT).spef
+read_spef $::env(OUT).spef
+puts [format "eco: %d pins over %d ps after" [llength [slew_violators $target]] $target]
+set_max_transition 320 [current_design]
+source flow/simd_array/report.tcl
