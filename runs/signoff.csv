@@ -18,3 +18,23 @@ lane_pair,setup_slack_ns,0.06425
 lane_pair,synth_cells,19708
 lane_pair,timed_endpoints,18274
 lane_pair,wire_length_um,157485
+simd_array,bench_beats_per_cycle,1
+simd_array,bench_cycles,23092
+simd_array,bench_fma_per_cycle,16
+simd_array,bench_handover_cycles,1
+simd_array,bench_op_to_result_cycles,15
+simd_array,bench_workload_from_ns,1703.2
+simd_array,bench_workload_to_ns,20905.7
+simd_array,cell_area_um2,4431.46
+simd_array,core_area_um2,128113
+simd_array,die_area_um2,128113
+simd_array,excepted_endpoints,500
+simd_array,exceptions,8
+simd_array,hold_slack_ns,0.008932
+simd_array,max_delays_ns,1.111
+simd_array,period_ns,1.111
+simd_array,power_mw,259.029
+simd_array,setup_slack_ns,0.000819
+simd_array,synth_cells,15764
+simd_array,timed_endpoints,28044
+simd_array,wire_length_um,612208
