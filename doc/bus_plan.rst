@@ -11,7 +11,7 @@ M6 (horizontal) and M7 (vertical). M8 and M9 carry the supply mesh only. No
 bus passes through a partition.
 
 The figures below were measured with ``flow/simd_array/bus_report.tcl``
-(``make bus-report``) on the routed top of ``aeabff4``
+(``make bus-report``) on the routed top of ``1e1c134``, after its slew ECO
 (``build/simd_array/6_final.odb``), extracted with the kit's
 rules, with the partitions' routed timing views. A length is the Manhattan
 distance between the centres of the sending registers or pins and the
@@ -112,39 +112,39 @@ partitions see the same latency.
      - scatter (um / ps)
    * - hub to east station
      - 130 / 814
-     - 178 / 800
+     - 178 / 842
      - 192 / 492
    * - hub to west station
-     - 99 / 789
-     - 181 / 784
+     - 99 / 794
+     - 181 / 771
      - 88 / 492
    * - east station and P0
-     - 134 / 697
-     - 125 / 733
-     - 109 / 681
+     - 134 / 748
+     - 125 / 741
+     - 109 / 692
    * - east station and P1
-     - 47 / 723
-     - 37 / 756
+     - 47 / 773
+     - 37 / 770
      - 22 / 720
    * - east station and P2
      - 50 / 788
-     - 64 / 778
-     - 78 / 676
+     - 64 / 757
+     - 78 / 651
    * - west station and P3
-     - 79 / 823
+     - 79 / 826
      - 82 / 782
-     - 97 / 530
+     - 97 / 546
    * - west station and P4
-     - 17 / 829
-     - 18 / 766
-     - 9 / 584
+     - 17 / 795
+     - 18 / 762
+     - 9 / 607
    * - west station and P5
-     - 105 / 806
-     - 106 / 743
+     - 105 / 772
+     - 106 / 739
      - 92 / 590
    * - west station and P6
-     - 118 / 806
-     - 105 / 743
+     - 118 / 772
+     - 105 / 739
      - 87 / 634
    * - west station and P7
      - 30 / 829
@@ -173,7 +173,7 @@ Reduction tree
      - 48, 86
    * - P4, P5 to pair node 2
      - 58, 46
-     - 258, 282
+     - 276, 282
    * - P6, P7 to pair node 3
      - 60, 45
      - 188, 201
@@ -197,13 +197,13 @@ Reduction tree
      - 121
    * - pair node 3 to station 3
      - 91
-     - 824
+     - 854
    * - station 3 to quad node 1
      - 6
      - 121
    * - quad nodes to root
      - 57
-     - 160
+     - 176
 
 Each node compares or adds after its input wire, so a node's slack is set
 by its 32-bit compare and add rather than by the wire, and a station, which

@@ -261,6 +261,12 @@ With channels of 9.94 um and a spine of 10.8 um the array's bounding box is
 524.88 x 244.08 um (2.15:1) and the notch 263.09 x 116.51 um, so the L
 covers about 97,460 um2 (``runs/2026-12-20-top-routing-closure.rst``).
 
+The RTL was frozen with this outline at ``30f1000``, after the reduction
+station and after the lane's bank-ownership assertion moved into the
+partition's unit testbench. Both levels passed their
+sign-off on it (``runs/signoff.csv``), so later changes go through the
+layout flow or, for the design, as an ECO on the frozen database.
+
 Partition
 ~~~~~~~~~
 

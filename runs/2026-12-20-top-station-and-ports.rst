@@ -78,10 +78,68 @@ pieces, ``d198dc9``).
 The flow's figures count the ``scan_en`` paths at the core clock, which
 the sign-off's functional mode holds at 0, so they are a little pessimistic.
 
+Sign-off and the slew ECO
+-------------------------
+
+The whole sign-off of that top passed 23 checks and failed on three more:
+
+* ``gatesim``: every gate-level run stopped in its first cycle on the
+  lane's bank-ownership assertion. From a random start the partition's
+  registered reset may read 0 before any reset has reached it, and the
+  assertion then judged random state. No assertion can tell "not yet
+  reset" without state of its own, which the RTL should not carry, so the
+  check moved into the partition's unit testbench (``30f1000``), where it
+  starts once the lanes have seen their reset and is shown failing on a
+  forced conflict.
+* ``slack``: the AXI read-valid input into the read-beat counter missed
+  setup by 17.6 ps at the slow corner, where the flow had read +1.7 ps.
+  The repair on extracted wires now keeps 20 ps of setup in hand.
+* ``electrical``: 22 pins over the slew limit, up to 428 ps, on station
+  flops of the smallest size whose short nets had been routed round the
+  congested east station. The flow's repair saw them once every net was
+  extracted exactly, but could neither route a buffer in nor size the
+  flops, which synthesis bars. A scripted ECO on the routed database
+  (``flow/simd_array/eco.tcl``) now sizes up each driver whose net is over
+  300 ps at the slow corner, legalizes and routes the touched nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``aeabff4`` (sign-off)
+     - ``1e1c134`` (sign-off)
+   * - setup, slow corner
+     - -17.6 ps
+     - +0.8 ps
+   * - hold, fast corner
+     - +9.6 ps
+     - +8.9 ps
+   * - pins over the slew limit (SS)
+     - 22
+     - 0 (worst 303 ps)
+   * - drop, worst rail
+     - 1.18%
+     - 1.18%
+   * - DRC markers (265 of 1,325 windows)
+     - 0
+     - 0
+   * - gate-level runs
+     - 12 of 24 passed (all on the synthesized netlist, none on the final)
+     - 24 of 24
+   * - verdict
+     - FAIL
+     - SIGNOFF PASS (29 checks)
+
+The ECO sized 14 cells up (11 station flops to ``SDFHx2``, three buffers)
+and routed 25 nets again, with no router violation; 33 pins over 300 ps
+before, none after.
+
 Not done
 --------
 
 The clock tree still spreads the top's registers over 140 to 270 ps from
 one placement to the next, and hold repair after global routing added
 3,253 buffers in this run. The flow's constraints time ``scan_en`` at the
-core clock, which costs repair effort that sign-off never asks for.
+core clock, which costs repair effort that sign-off never asks for. The
+AXI read-valid path passes by 0.8 ps only: the flow reads it about 20 ps
+better than sign-off, and the cause of that difference was not traced.

@@ -271,3 +271,39 @@ partitions' or the taps'.
      - 0 (3,028 edges over the adjusted capacity, none over the full)
      - 0
      - 4,440
+   * - ``2026-12-20-top-station-and-ports`` (sign-off)
+     - ``simd_array``
+     - sign-off, failed on gate-level runs, one setup path and 22 slews
+     - -17.6
+     - -29.7
+     - 9.6
+     - 0
+     - 0
+     - 4,440
+   * - ``2026-12-20-lane-pair-drc-and-views`` (RTL of ``30f1000``)
+     - ``lane_pair``
+     - sign-off, SIGNOFF PASS, recorded
+     - 64.3
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 3,648
+   * - ``2026-12-20-top-station-and-ports`` (slew ECO, ``1e1c134``)
+     - ``simd_array``
+     - detailed route, repaired on extracted wires, then the slew ECO
+     - 22.0
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 4,431
+   * - ``2026-12-20-top-station-and-ports`` (sign-off, ``1e1c134``)
+     - ``simd_array``
+     - sign-off, SIGNOFF PASS, recorded
+     - 0.8
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 4,431
