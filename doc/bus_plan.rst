@@ -278,3 +278,70 @@ the spine and over the partitions run on M6 and M7.
      - 13%
      - 14%
      - 7%
+
+M6 and M7 over the partitions
+-----------------------------
+
+The share of the M6 (horizontal) and M7 (vertical) tracks over each
+partition that the top's routed signal wires take, over the whole
+partition and over the 20 um band along its pin edge, which faces the
+spine. It was measured with ``scripts/layer_use.py`` (``make layer-use``)
+on the final DEF of ``1e1c134``; the supply stacks from M8 down to the
+partitions' straps, which also take some tracks, are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - M6, whole
+     - M7, whole
+     - M6, band
+     - M7, band
+   * - P0
+     - 2.6%
+     - 0.6%
+     - 14.0%
+     - 3.3%
+   * - P1
+     - 14.0%
+     - 10.7%
+     - 48.2%
+     - 39.1%
+   * - P2
+     - 13.5%
+     - 10.7%
+     - 52.0%
+     - 46.9%
+   * - P3
+     - 8.0%
+     - 3.8%
+     - 41.7%
+     - 20.8%
+   * - P4
+     - 16.0%
+     - 11.6%
+     - 56.5%
+     - 46.6%
+   * - P5
+     - 2.6%
+     - 1.3%
+     - 14.6%
+     - 7.3%
+   * - P6
+     - 2.7%
+     - 1.3%
+     - 15.3%
+     - 7.4%
+   * - P7
+     - 14.2%
+     - 10.9%
+     - 52.6%
+     - 46.7%
+
+The partitions under the two stations (P1, P2 for the east one, P4 and P7
+for the west one) carry most of it, up to about half of the tracks near
+their pin edge, while the far ends of the arm (P0, P5, P6) stay under 16%.
+The global route of the same top left 3,028 gcell edges over the capacity
+that the layer adjustments allow, all with free tracks, and none over the
+full capacity. Two thirds of the excess lies in the spine, most of it beside
+the two stations, and the rest over the partitions' pin edges.

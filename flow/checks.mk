@@ -129,3 +129,9 @@ port-skew-bad:
 bus-report:
 	LAYOUT=$(TOP)/6_final.odb $(TOP_VIEWS) $(call layout,flow/simd_array/bus_report.tcl,$(TOP)/bus_report.log)
 	@grep '^bus' $(TOP)/bus_report.log
+
+# Share of the M6 and M7 tracks over each partition that the top's wires
+# take, for doc/bus_plan.rst
+.PHONY: layer-use
+layer-use:
+	python3 scripts/layer_use.py $(TOP)/6_final.def lane_pair 77.76 112.32
