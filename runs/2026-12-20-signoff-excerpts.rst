@@ -168,3 +168,9 @@ simd_array
     size mapped: 0 cell types with no Liberty and no [[macro]] entry
     size cells: 15720 cells (at most 42000), buffers and ties aside; 28000 planned
     size note: cells inside lane_pair are not counted
+
+Further draws of the top's drc windows on the same GDS::
+
+    PASS  drc          3 of 3 items passed, 1208 s     (--seed 2)
+    PASS  drc          3 of 3 items passed, 1176 s     (--seed 3)
+    PASS  drc          3 of 3 items passed, 1440 s     (--seed 4)

@@ -132,7 +132,9 @@ The whole sign-off of that top passed 23 checks and failed on three more:
 
 The ECO sized 14 cells up (11 station flops to ``SDFHx2``, three buffers)
 and routed 25 nets again, with no router violation; 33 pins over 300 ps
-before, none after.
+before, none after. Three more draws of the drc check's windows on the
+final GDS (``--seed`` 2, 3 and 4, ``--only drc``, 265 windows each) found no
+marker; how far the draws overlap was not counted.
 
 Not done
 --------
