@@ -134,4 +134,4 @@ bus-report:
 # take, for doc/bus_plan.rst
 .PHONY: layer-use
 layer-use:
-	python3 scripts/layer_use.py $(TOP)/6_final.def lane_pair 77.76 112.32
+	python3 scripts/layer_use.py $(TOP)/6_final.def $(PARTITION_LEF)

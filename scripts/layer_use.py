@@ -3,7 +3,7 @@
 signal wires take, from the top's final DEF: over the whole partition, and
 over the band of BAND um along its pin edge, which faces the spine.
 
-usage: layer_use.py TOP.def PARTITION_MASTER WIDTH_UM HEIGHT_UM
+usage: layer_use.py TOP.def PARTITION.lef
 """
 import re
 import sys
@@ -19,9 +19,15 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 3:
         fail(__doc__.strip().splitlines()[-1])
-    path, master, width, height = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4])
+    path, lef = sys.argv[1], sys.argv[2]
+    with open(lef) as handle:
+        text = handle.read()
+    macro = re.search(r"^MACRO (\S+)$.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M | re.S)
+    if not macro:
+        fail(f"no macro with a size in {lef}")
+    master, width, height = macro.group(1), float(macro.group(2)), float(macro.group(3))
 
     units = None
     boxes = {}
