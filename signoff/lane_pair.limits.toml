@@ -1,7 +1,9 @@
 # lane_pair: one hardened partition of two lanes, placed eight times in simd_array
 kind = "block"
 kit = "asap7"
-cells = 52000
+# size-check ceiling: twice the planned 20,000 cells, the first synthesis at the
+# largest accepted register-file depth (the estimate of 26,000 was high)
+cells = 40000
 
 [limits]
 ir_drop_pct = 0.6
@@ -24,3 +26,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram7_128x64 = 3.0
+
+# outline at 54% starting utilization (77.76 x 112.32 um), frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 8800

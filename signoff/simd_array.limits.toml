@@ -1,6 +1,7 @@
 # simd_array: top level of the 16-lane FP32 SIMD array, with eight lane_pair partitions
 kind = "block"
 kit = "asap7"
+# size-check ceiling: twice the planned 14,000 cells of the top's own logic
 cells = 28000
 
 [limits]
@@ -74,3 +75,9 @@ min = 16.0
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 1.0
+
+# bounding box of the L (524.88 x 244.08 um) that the partitions' 54% gives,
+# frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 129000
