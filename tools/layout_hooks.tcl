@@ -32,3 +32,36 @@ proc repair_extracted {rules setup_margin hold_margin route_args {design_margins
 proc wiring_check {} {
   check_wiring
 }
+
+# Port budgets from one corner's clock arrivals
+#
+# The constraints take the reference register for port budgets from the
+# helper that sign-off gives them, which with several corners loaded picks
+# the register nearest the mean arrival at all of them at once. Sign-off reads
+# one corner a session, so its reference sits nearer the slow corner's mean,
+# where setup binds. After this call, each time the helper is sourced its
+# pick is made at the named corner alone.
+proc port_reference_corner {corner} {
+  set ::port_reference_corner $corner
+  if {[lsearch -exact [trace info execution source] {leave port_reference_install}] < 0} {
+    trace add execution source leave port_reference_install
+  }
+}
+
+proc port_reference_install {command code result op} {
+  if {![string match */signoff/sdc.tcl [lindex $command end]]} return
+  if {[info commands ::clock_arrival::sinks] eq ""} { error "port budgets: the helper has no clock_arrival::sinks" }
+  proc ::at_mean_arrival {clock} {
+    set found [::clock_arrival::sinks $clock]
+    if {![dict size $found]} { return [list -clock $clock] }
+    set corner $::port_reference_corner
+    if {![dict exists $found $corner]} { error "port budgets: no arrivals of $clock at corner $corner" }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    puts [format "port budgets: %s from %s, %.1f ps from the mean at %s" $clock [lindex $reference 1] \
+      [lindex $reference 0] $corner]
+    list -clock $clock -reference_pin [lindex $reference 2]
+  }
+}
