@@ -433,14 +433,27 @@ module io_channel (
   end
 
   // outstanding AXI work, counted from the raised VALID
+  // Both next counts are formed ahead of the R handshake, which then only
+  // selects one. The input arrives late in the cycle (its budget is 500 ps of
+  // 1,111), and an adder behind it left no setup margin.
+  logic [7:0] read_beats_next;
+  logic [7:0] read_beats_next_less;
+  logic [4:0] read_bursts_next;
+  logic [4:0] read_bursts_next_less;
+
+  assign read_beats_next = read_beats_open + ((burst_take && !burst_write) ? {3'd0, burst_len} : 8'd0);
+  assign read_beats_next_less = read_beats_next - 8'd1;
+  assign read_bursts_next = read_bursts_open + 5'(burst_take && !burst_write);
+  assign read_bursts_next_less = read_bursts_next - 5'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_beats_open <= 8'd0;
       read_bursts_open <= 5'd0;
       write_bursts_open <= 5'd0;
     end else begin
-      read_beats_open <= read_beats_open + ((burst_take && !burst_write) ? {3'd0, burst_len} : 8'd0) - 8'(beat);
-      read_bursts_open <= read_bursts_open + 5'(burst_take && !burst_write) - 5'(beat & axi_rlast);
+      read_beats_open <= beat ? read_beats_next_less : read_beats_next;
+      read_bursts_open <= (beat && axi_rlast) ? read_bursts_next_less : read_bursts_next;
       write_bursts_open <= write_bursts_open + 5'(burst_take & burst_write) - 5'(b_seen);
     end
   end
