@@ -79,3 +79,19 @@ proc check_constrained {} {
   }
   puts "constraint check: every endpoint is constrained"
 }
+
+# Markers in a detailed router's report
+#
+# The router writes the report even when it finds nothing, so a missing file
+# means that the step did not run. Each marker opens with its type line, and
+# a report with text but no such line is in a form that this count can't read.
+proc router_markers {report} {
+  if {![file exists $report]} { error "router markers: no report $report" }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {!$markers && [string trim $text] ne ""} { error "router markers: $report has no marker that this count can read" }
+  puts "figure router_violations $markers"
+  return $markers
+}

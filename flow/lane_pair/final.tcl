@@ -19,6 +19,7 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $::env(OUT)_drc.rpt
+router_markers $::env(OUT)_drc.rpt
 wiring_check
 
 check_macros_legal $sram_master

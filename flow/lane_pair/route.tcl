@@ -27,6 +27,7 @@ repair_extracted $::env(PLATFORM_DIR)/rcx_patterns.rules $routed_setup_margin $r
 
 wiring_check
 detailed_route -check_only -output_drc $::env(OUT)_drc_check.rpt
+router_markers $::env(OUT)_drc_check.rpt
 global_connect
 check_supplies_connected
 

@@ -1,5 +1,7 @@
 # Constraints of the layout stages
 
+source $::env(LAYOUT_HOOKS)
+
 # Both sign-off modes hold scan_en by case analysis, so no path from it is
 # timed there. The shared SDC gives it a budget on each clock, and the hclk one
 # leaves nothing for the core flops (1111 ps in a 1111 ps cycle), so the layout
@@ -10,9 +12,13 @@ proc read_top_sdc {file} {
 }
 
 # Behind the tree the clocks are propagated and at_mean_arrival takes its
-# reference pin from the built tree.
+# reference pin from the built tree, at the slow corner as sign-off does for
+# setup. With both corners the reference had sat 13 to 20 ps nearer the AXI
+# input registers' arrival than sign-off's, so repair saw margin that sign-off
+# did not.
 proc read_top_tree_sdc {file} {
   set ::clock_tree_built 1
+  port_reference_corner slow
   read_top_sdc $file
   set_propagated_clock [all_clocks]
 }

@@ -23,6 +23,11 @@ write_spef $spef
 read_spef $spef
 
 # Pins over the limit less the margin, at the slow corner
+#
+# The pins come from the timer's text report. Each of its lines must be a
+# heading, a log message or a pin over the limit, and the pins must add up
+# to the timer's own count, so that a report in another form stops the stage
+# rather than giving no pins.
 proc slew_violators {limit} {
   set_max_transition $limit [current_design]
   sta::redirect_string_begin
@@ -30,9 +35,16 @@ proc slew_violators {limit} {
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {![regexp {^\s*$|^max slew|^Pin\s|^-+$|^\[(INFO|WARNING) [A-Z]+-\d+\]} $line]} {
+      error "eco: slew report line not read: $line"
+    }
   }
-  return [lsort -unique $pins]
+  set pins [lsort -unique $pins]
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} { error "eco: slew report gives [llength $pins] pins, the timer counts $count" }
+  return $pins
 }
 
 # The next size of a cell's own family and threshold, at least twice its drive
@@ -104,15 +116,7 @@ global_route -end_incremental
 global_connect
 detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
 
-set markers 0
-if {[file exists $::env(OUT)_drc.rpt]} {
-  set report [open $::env(OUT)_drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match {*violation type*} $line]} { incr markers }
-  }
-  close $report
-}
-puts "figure router_violations $markers"
+router_markers $::env(OUT)_drc.rpt
 check_supplies_connected
 
 write_db $::env(OUT).odb

@@ -71,24 +71,12 @@ detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
 # flops drive the long hops. The repair routes its edits and extracts again.
 # Every net is extracted exactly, and slews, loads and setup keep a margin:
 # sign-off found an AXI input path 18 ps short that the repair had met.
-#
-# The scan flops stay barred from synthesis, but the repair may size them up:
-# station flops of the smallest size drove wires that congestion had sent
-# round the spine, 40% over the slew limit, and no buffer could be routed in.
+# Station flops that still drive a slow wire are sized up by the ECO stage.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}]
 repair_extracted $rules $routed_setup_margin $hold_margin [list -output_drc $::env(OUT)_drc.rpt] \
   [list $slew_margin $cap_margin] 1
 
-set markers 0
-if {[file exists $::env(OUT)_drc.rpt]} {
-  set report [open $::env(OUT)_drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match {*violation type*} $line]} { incr markers }
-  }
-  close $report
-}
-puts "figure router_violations $markers"
+router_markers $::env(OUT)_drc.rpt
 
 check_supplies_connected
 
