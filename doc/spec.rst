@@ -32,11 +32,11 @@ Levels
    * - top
      - ``simd_array``
      - op link and issue unit, broadcast stations, I/O channel, AHB-Lite slave, clock-domain crossing, reduction tree, resets
-     - about 14,000 cells of its own, no macros
+     - about 14,000 to 16,000 cells of its own synthesized, no macros
    * - partition
      - ``lane_pair``
      - two lanes, their four SRAMs and the pair's reduction node
-     - about 26,000 cells and 4 SRAMs, placed 8 times
+     - about 20,000 cells synthesized and 24,000 placed, 4 SRAMs, placed 8 times
 
 One hardened ``lane_pair`` fills all eight partition sites, so the
 partition has no site-specific logic. Each copy reads its number
@@ -112,8 +112,8 @@ file is ``NUM_REGS`` x 32 flip-flops with three read ports and one write
 port, and a clock gate on each register. ``NUM_REGS`` moves the partition's
 size most (16 planned, 8 to 24 accepted). The first synthesis gave 18,399
 cells a partition with 16 registers and 19,569 with 24, so we use 24, the
-accepted depth nearest the planned 26,000 cells (``runs/`` has the
-records).
+accepted depth nearest the requirements' estimate of 26,000 cells
+(``runs/`` has the records).
 
 A dependent operation issues 6 cycles after its producer. The producer
 writes in W at cycle 11 and the consumer reads in R at cycle 11, so the
@@ -260,6 +260,47 @@ the partition's floorplan at 54% utilization came to 77.76 x 112.32 um.
 With channels of 9.94 um and a spine of 10.8 um the array's bounding box is
 524.88 x 244.08 um (2.15:1) and the notch 263.09 x 116.51 um, so the L
 covers about 97,460 um2 (``runs/2026-12-20-top-routing-closure.rst``).
+
+Planned sizes
+~~~~~~~~~~~~~
+
+Sizes are counted two ways. Synthesized cells are what the size check of
+sign-off counts, and placed cells are what the requirements count for the
+whole array. The difference is the clock tree, scan and the buffers that
+timing and hold repair add in the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - requirements' estimate
+     - planned, synthesized
+     - planned, as placed
+   * - partition
+     - about 26,000
+     - about 20,000
+     - about 24,000
+   * - top, own logic
+     - about 14,000
+     - about 14,000 to 16,000
+     - about 31,000 before the tree work below
+   * - whole array
+     - about 222,000 as placed
+     - about 174,000
+     - about 222,000
+
+The partition's estimate of 26,000 was high. Its first synthesis at 24
+registers, the largest accepted depth, gave 19,569 to 19,708 cells, so we
+plan 20,000. Placed, the partition of ``7c7e729`` has 23,679 cells. The
+top's own logic synthesized to 15,764 cells at ``1e1c134`` and placed to
+31,354, of which roughly 10,000 were hold buffers behind an unbalanced
+clock tree (``runs/2026-12-21-top-clock-tree.rst`` has the count after the
+tree was balanced against the partitions' own insertion delay). As placed,
+the array of ``1e1c134`` was 8 x 23,679 + 31,354 = 220,786 cells. The
+README gives the counts of the release run. Nothing is added to the design
+or cut from it to move a count. The size check's ceiling in the limits is
+twice the planned synthesized size, 40,000 cells for the partition and
+28,000 for the top's own logic.
 
 The RTL was frozen with this outline at ``30f1000``, after the reduction
 station and after the lane's bank-ownership assertion moved into the
