@@ -305,8 +305,11 @@ twice the planned synthesized size, 40,000 cells for the partition and
 The RTL was frozen with this outline at ``30f1000``, after the reduction
 station and after the lane's bank-ownership assertion moved into the
 partition's unit testbench. Both levels passed their
-sign-off on it (``runs/signoff.csv``), so later changes go through the
-layout flow or, for the design, as an ECO on the frozen database.
+sign-off on it (``runs/signoff.csv``). One change followed, with the outline
+kept: at ``53f1130`` the I/O channel's count of open read beats was
+restructured so that the R handshake only selects between two counts formed
+ahead of it, because sign-off had read +0.8 ps of setup on that path. The
+partition's RTL is unchanged since the freeze.
 
 Partition
 ~~~~~~~~~
