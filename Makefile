@@ -168,3 +168,6 @@ doc/images/lane_pair.png: $(LP)/6_final.def flow/image.tcl
 include flow/backend.mk
 include flow/top.mk
 include flow/checks.mk
+
+# Hand-off views and their checks
+include flow/handoff.mk
