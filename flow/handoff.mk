@@ -5,7 +5,7 @@ HANDOFF := build/handoff
 LP_SIGNOFF := build/signoff/lane_pair
 TOP_SIGNOFF := build/signoff/simd_array
 
-.PHONY: top-views
+.PHONY: handoff handoff-files handoff-abstracts handoff-liberty top-views handoff-abstract-bad handoff-liberty-bad
 
 top-views: $(TOP)/simd_array_ss.lib $(TOP)/simd_array_tt.lib $(TOP)/simd_array_ff.lib $(TOP)/simd_array.lef
 
@@ -46,3 +46,115 @@ $(TOP)/simd_array_tt.lib: $(TOP)/views_tt.key
 $(TOP)/simd_array_ff.lib: $(TOP)/views_ff.key
 	$(call timed,views_ff,$(TOP_VIEW_RUN) CORNER=fast PARTITION_LIB=$(LP)/lane_pair_ff.lib OUT=$@ \
 	  $(call layout,flow/simd_array/views.tcl,$(TOP)/views_ff.log))
+
+# Hand-off files: TARGET=SOURCE, each level in its own folder
+HANDOFF_FILES := \
+  lane_pair/lane_pair.gds=$(LP)/6_final.gds \
+  lane_pair/lane_pair.lef=$(LP)/lane_pair.lef \
+  lane_pair/lane_pair_ss.lib=$(LP)/lane_pair_ss.lib \
+  lane_pair/lane_pair_tt.lib=$(LP)/lane_pair_tt.lib \
+  lane_pair/lane_pair_ff.lib=$(LP)/lane_pair_ff.lib \
+  lane_pair/lane_pair.v=$(LP)/6_final.v \
+  lane_pair/lane_pair_func.sdc=$(LP_SIGNOFF)/timing/func/SS/effective.sdc \
+  lane_pair/lane_pair_shift.sdc=$(LP_SIGNOFF)/timing/shift/SS/effective.sdc \
+  simd_array/simd_array.gds=$(TOP)/6_final.gds \
+  simd_array/simd_array.lef=$(TOP)/simd_array.lef \
+  simd_array/simd_array_ss.lib=$(TOP)/simd_array_ss.lib \
+  simd_array/simd_array_tt.lib=$(TOP)/simd_array_tt.lib \
+  simd_array/simd_array_ff.lib=$(TOP)/simd_array_ff.lib \
+  simd_array/simd_array.v=$(TOP)/6_final.v \
+  simd_array/simd_array_func.sdc=$(TOP_SIGNOFF)/timing/func/SS/effective.sdc \
+  simd_array/simd_array_shift.sdc=$(TOP_SIGNOFF)/timing/shift/SS/effective.sdc
+
+handoff_target = $(HANDOFF)/$(firstword $(subst =, ,$(1)))
+handoff_source = $(lastword $(subst =, ,$(1)))
+HANDOFF_TARGETS := $(foreach pair,$(HANDOFF_FILES),$(call handoff_target,$(pair)))
+
+define handoff_copy
+$(call handoff_target,$(1)): $(call handoff_source,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach pair,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(pair))))
+
+# The kit's extraction rules have one corner, so sign-off's SS, TT and FF
+# extractions must be the same file, and one SPEF goes out for all three.
+define handoff_spef
+$(HANDOFF)/$(1)/$(1).spef: build/signoff/$(1)/parasitics/SS.spef build/signoff/$(1)/parasitics/TT.spef \
+                           build/signoff/$(1)/parasitics/FF.spef
+	@for spef in $$(filter-out $$<,$$^); do cmp -s $$< $$$$spef || \
+	  { echo "handoff: $$$$spef differs from $$<, so each corner needs its own SPEF"; exit 1; }; done
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,lane_pair simd_array,$(eval $(call handoff_spef,$(level))))
+HANDOFF_TARGETS += $(HANDOFF)/lane_pair/lane_pair.spef $(HANDOFF)/simd_array/simd_array.spef
+
+# Every file present and not empty
+handoff-files: $(HANDOFF_TARGETS)
+	@for file in $(HANDOFF_TARGETS); do test -s $$file || { echo "FAIL handoff: $$file is empty"; exit 1; }; done
+	@echo "PASS handoff: $(words $(HANDOFF_TARGETS)) files in $(HANDOFF)"
+
+# Each abstract held to its level's final DEF, the top's pins on the notch's
+# edge. The sign-off command's own abstract check serves drawn cells on other
+# kits only, so this one stands in.
+CHECKS_HANDOFF := $(HANDOFF)/checks
+
+handoff-abstracts: $(HANDOFF)/lane_pair/lane_pair.lef $(HANDOFF)/simd_array/simd_array.lef $(LP)/6_final.def $(TOP)/6_final.def
+	@mkdir -p $(CHECKS_HANDOFF)
+	@status=0; \
+	python3 scripts/check_abstract.py $(HANDOFF)/lane_pair/lane_pair.lef $(LP)/6_final.def \
+	  > $(CHECKS_HANDOFF)/abstract_lane_pair.log || status=1; \
+	python3 scripts/check_abstract.py $(HANDOFF)/simd_array/simd_array.lef $(TOP)/6_final.def --pins-on notch \
+	  > $(CHECKS_HANDOFF)/abstract_simd_array.log || status=1; \
+	grep -h -E '^(PASS|FAIL)' $(CHECKS_HANDOFF)/abstract_lane_pair.log $(CHECKS_HANDOFF)/abstract_simd_array.log | head -20; \
+	exit $$status
+
+# The top's abstract with its obstructions over the bounding box, notch and all
+handoff-abstract-bad: $(HANDOFF)/simd_array/simd_array.lef $(TOP)/6_final.def
+	@mkdir -p $(CHECKS_HANDOFF)
+	awk '/^  SIZE/ { right = $$2 } /^  OBS/ { obs = 1 } obs && /RECT  0 0 / { $$4 = right } { print }' $< > $(CHECKS_HANDOFF)/bad_simd_array.lef
+	@if python3 scripts/check_abstract.py $(CHECKS_HANDOFF)/bad_simd_array.lef $(TOP)/6_final.def --pins-on notch \
+	    > $(CHECKS_HANDOFF)/abstract_bad.log; then \
+	  cat $(CHECKS_HANDOFF)/abstract_bad.log; echo "check_abstract passed obstructions over the notch"; exit 1; fi
+	@grep -m 3 -E '^FAIL' $(CHECKS_HANDOFF)/abstract_bad.log
+	@echo "check_abstract refused the top's abstract with the notch obstructed, as it must"
+
+# The top's Liberty views read back in the timer: the slack of a few ports'
+# paths through the views against flat timing of the same paths
+LIBERTY_TOLERANCE_PS := 5
+LIBERTY_CORNERS := slow typical fast
+LIBERTY_VIEWS = slow $(1)/simd_array_ss.lib typical $(1)/simd_array_tt.lib fast $(1)/simd_array_ff.lib
+LIBERTY_VIEW_RUN = SIDE=view CORNERS="$(LIBERTY_CORNERS)" TECH_LEF=$(TECH_LEF) ABSTRACT=$(HANDOFF)/simd_array/simd_array.lef \
+  NETLIST=$(HANDOFF)/simd_array/simd_array.v FLAT=$(CHECKS_HANDOFF)/liberty_flat.txt TOLERANCE=$(LIBERTY_TOLERANCE_PS)
+
+$(CHECKS_HANDOFF)/liberty_flat.txt: $(TOP_SIGNOFF)/layout/final.v $(LP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics/SS.spef \
+                                    $(LP_SIGNOFF)/parasitics/SS.spef scripts/liberty_arcs.tcl flow/simd_array/flat_design.tcl
+	@mkdir -p $(@D)
+	SIDE=flat CORNERS="$(LIBERTY_CORNERS)" TOP_RUN=$(TOP_SIGNOFF) PARTITION_RUN=$(LP_SIGNOFF) OUT=$@ \
+	  $(call layout,scripts/liberty_arcs.tcl,$(CHECKS_HANDOFF)/liberty_flat.log)
+
+handoff-liberty: $(CHECKS_HANDOFF)/liberty_flat.txt $(HANDOFF)/simd_array/simd_array_ss.lib $(HANDOFF)/simd_array/simd_array_tt.lib \
+                 $(HANDOFF)/simd_array/simd_array_ff.lib $(HANDOFF)/simd_array/simd_array.lef $(HANDOFF)/simd_array/simd_array.v
+	@$(LIBERTY_VIEW_RUN) VIEWS="$(call LIBERTY_VIEWS,$(HANDOFF)/simd_array)" OUT=$(CHECKS_HANDOFF)/liberty_arcs.txt \
+	  $(call layout,scripts/liberty_arcs.tcl,$(CHECKS_HANDOFF)/liberty_view.log) || status=1; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_HANDOFF)/liberty_view.log || echo "FAIL liberty arcs: no verdict in $(CHECKS_HANDOFF)/liberty_view.log"; \
+	exit $${status:-0}
+
+# The slow view with the tables of op_valid's arcs scaled by 1.5
+handoff-liberty-bad: $(CHECKS_HANDOFF)/liberty_flat.txt $(HANDOFF)/simd_array/simd_array_ss.lib $(HANDOFF)/simd_array/simd_array_tt.lib \
+                     $(HANDOFF)/simd_array/simd_array_ff.lib $(HANDOFF)/simd_array/simd_array.lef $(HANDOFF)/simd_array/simd_array.v
+	@mkdir -p $(CHECKS_HANDOFF)/bad_views
+	cp $(HANDOFF)/simd_array/simd_array_tt.lib $(HANDOFF)/simd_array/simd_array_ff.lib $(CHECKS_HANDOFF)/bad_views/
+	python3 scripts/scale_liberty_pin.py $(HANDOFF)/simd_array/simd_array_ss.lib op_valid 1.5 $(CHECKS_HANDOFF)/bad_views/simd_array_ss.lib
+	@if $(LIBERTY_VIEW_RUN) VIEWS="$(call LIBERTY_VIEWS,$(CHECKS_HANDOFF)/bad_views)" OUT=$(CHECKS_HANDOFF)/liberty_arcs_bad.txt \
+	    $(call layout,scripts/liberty_arcs.tcl,$(CHECKS_HANDOFF)/liberty_bad.log); then \
+	  grep -E '^(PASS|FAIL)' $(CHECKS_HANDOFF)/liberty_bad.log; echo "liberty arcs passed a view with op_valid's arcs scaled"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS_HANDOFF)/liberty_bad.log
+	@echo "liberty arcs refused the slow view with op_valid's arcs scaled, as it must"
+
+# Every view present and checked, then the flat timing reports
+handoff: handoff-files
+	$(MAKE) handoff-abstracts
+	$(MAKE) handoff-liberty
+	$(MAKE) top-flat-timing
