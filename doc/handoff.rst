@@ -1,0 +1,183 @@
+Hand-off views
+==============
+
+Chip integration gets two levels: ``simd_array``, the L-shaped top with its
+eight ``lane_pair`` partitions merged in, and ``lane_pair`` on its own for
+anyone who needs to look inside a partition. ``make signoff`` builds both
+levels and runs the sign-off command on them; ``make handoff`` then collects
+each level's views in ``build/handoff/LEVEL/``, checks them and writes the
+flat timing reports of the top. It builds no layout stage: it takes the
+final stages as they stand and adds only the top's timing views and
+abstract. It fails when a file is missing or empty or a check fails.
+Nothing under ``build/`` is committed.
+
+Files
+-----
+
+Each level's folder holds the same set. The SPEF and the SDC are the ones
+that sign-off read, so a figure found with them can be set beside the
+sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+     - used for
+   * - ``LEVEL.gds``
+     - final layout; the top's holds the eight partitions' own layouts
+     - the GDS stage of each level (``stream.py``)
+     - merging into the chip, chip-level DRC and LVS
+   * - ``LEVEL.lef``
+     - abstract: size, pins and obstructions
+     - the slow views session of each level
+     - placing and routing the level as a block
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing views at the slow, typical and fast corners
+     - the views sessions, one corner each
+     - timing the level as a block; the typical view also for power and
+       clock slew
+   * - ``LEVEL.v``
+     - final netlist without supply pins; in the top's, ``lane_pair`` is a
+       module without a body
+     - the final stage
+     - simulation, equivalence, flat timing
+   * - ``LEVEL.spef``
+     - extracted parasitics of the final layout
+     - sign-off's extraction
+     - flat timing with the netlists
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - each mode's constraints as the timer read them at sign-off's slow
+       corner
+     - sign-off (``timing/MODE/SS/effective.sdc``)
+     - timing the netlists in each mode
+   * - ``flat_timing_MODE_CORNER.rpt`` (top only)
+     - flat timing of the top with its partitions as netlists
+     - ``make top-flat-timing``
+     - the timing hand-off; ``runs/`` keeps an excerpt
+
+The kit's extraction rules have one corner, which sign-off uses at the
+slow, typical and fast corners alike. ``make handoff`` checks that
+sign-off's three SPEF files of a level are the same file and ships one.
+
+The SDC files stand alone, with no ``source``. Their port budgets count
+from the clock's mean arrival at the registers, which the timer writes as a
+``-reference_pin`` on one register near that mean, so they time the final
+netlist and not the abstract. At the fast corner sign-off took another
+register of the same arrival. The delays are the same.
+
+The SRAM (``fakeram7_128x64``) has no layout in the kit and stays an empty
+box with its pins in both GDS files. Its layout, abstract and timing come
+with the memory and are not part of this hand-off.
+
+The top's abstract
+------------------
+
+The abstract of ``simd_array`` is 524.88 x 244.08 um, the bounding box of
+the L. Its obstructions cover the L on every layer from the implants to M9
+and leave the notch (x above 261.792 um, y below 116.505 um) free for the
+controller tile. Every signal pin stands on the notch's vertical edge at
+x = 261.792 um, from the clock at y = 115.98 um near the inner corner down
+to ``axi_rdata[127]`` at y = 9.55 um. The order along the edge is the
+floorplan's (``flow/simd_array/floorplan.tcl``): clocks, resets and scan
+enable, the op link, the result, AHB, the scan chains, then AXI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - signal pins
+     - 740, on M4 and M6 in turn (370 each)
+   * - pin shape
+     - 0.3 um deep into the L; 0.024 um wide on M4, 0.032 um on M6
+   * - pin pitch along the edge
+     - 0.144 um, so 0.288 um between two pins of one layer
+   * - supply pins
+     - VDD and VSS on the top's M8 and M9 straps
+
+The router works with the pins 0.1 um inside the edge (``port_setback``),
+because it takes the notch as an obstruction, and a pin touching it breaks
+the short and end-of-line rules against it. After routing, the final stage
+draws each pin out to the edge and checks the pin strip with the router's
+own check, which must find nothing against another net. The tile's wires
+therefore end on the notch's edge, each on its pin's end face and on the
+pin's track. Next to the pins, the tile's other metal must keep the layer's
+spacing from the edge (0.024 um on M4, 0.032 um on M6).
+
+The partition's abstract is 77.76 x 112.32 um, with its obstructions cut
+to the outline and its supply straps stated as pieces of about 5.6 um (see
+``flow/lane_pair/views.tcl``).
+
+Timing views
+------------
+
+Each level's views are written from its final database, one corner a
+session, from the level's constraints without their driving cells, which
+the model would otherwise add to every arc. The top's views use sign-off's
+extraction and the partition's view of the same corner.
+
+Sign-off's derating (0.95 early, 1.05 late) is in those constraints. The
+setup and hold arcs at the inputs hold it already. The delays from the
+clock to the outputs do not, and take it from the timer that reads the
+view. The level above must therefore time the views with the same derating
+on, as the top's sign-off does with the partition's views. Without it, the
+top's output paths read 10 to 31 ps more slack through the views than in
+flat timing.
+
+The SRAM has a typical Liberty only, which every corner reads, with the
+partition's own derating of 10% on it. Any figure from these views on a
+path that reaches an SRAM, also through the partition's views inside the
+top's, is an estimate. The eight ports of the Liberty check below start or
+end at registers of the hub, so its figures are not.
+
+Checks
+------
+
+``make handoff`` runs these after collecting the files. Each was seen to
+fail on a bad input, which its ``-bad`` target builds from the real view.
+The figures of the last run are in ``runs/2026-12-21-handoff-and-flat-timing.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - holds
+     - fails on
+   * - every file (``handoff-files``)
+     - all 18 files present and not empty
+     - an emptied copy; a sign-off file that is missing
+   * - abstracts (``handoff-abstracts``, ``scripts/check_abstract.py``)
+     - each level's LEF against its final DEF: size equal to the die's
+       bounding box, every port as a pin with the same shapes, layers and
+       direction, obstructions over the whole die on every layer in use and
+       nowhere past the outline, every signal pin on the outline, the top's
+       on the notch's two edges
+     - ``handoff-abstract-bad``: the top's abstract with its obstructions
+       over the bounding box
+   * - top's Liberty (``handoff-liberty``, ``scripts/liberty_arcs.tcl``)
+     - the worst setup and hold slack of eight ports' paths (op link, AXI
+       and AHB, in and out) at all three corners, through the views and
+       through the flat netlists of both levels, agree within 5 ps
+     - ``handoff-liberty-bad``: the slow view with ``op_valid``'s tables
+       scaled by 1.5
+   * - flat timing (``top-flat-timing``)
+     - no setup or hold miss in either mode at the slow and fast corners
+     - ``top-flat-timing-bad``: the core clock cut to 700 ps
+
+The Liberty check times each port at time 0 of its clock, with propagated
+clocks, the specification's uncertainty and sign-off's derating, and
+without the port budgets, which would need the registers inside the
+netlist. Its slacks are therefore not the sign-off figures, and the hold
+slacks of inputs come out negative; the check compares the two sides only.
+The 5 ps tolerance is 0.45% of the core period. It covers the model's
+table lookup and the 3.0 ps by which the slow view's setup arc of
+``axi_rvalid`` reads short of the flat path (all other arcs agree within
+0.5 ps).
+
+The sign-off command's own abstract check serves drawn cells on the
+sky130 and IHP kits only; on ASAP7 it stops with "asap7 has no deck for
+drawn layouts". ``scripts/check_abstract.py`` stands in for it. The
+partition's abstract is also held by the top's sign-off run (its
+``macros`` check compares it with the LEF that the top was built with).
