@@ -307,3 +307,12 @@ partitions' or the taps'.
      - 0
      - 0
      - 4,431
+   * - ``2026-12-21-handoff-and-flat-timing`` (flat timing, ``f8176cc``)
+     - ``simd_array`` with its partitions as netlists
+     - flat timing of the signed-off databases, func mode
+     - 23.6
+     - 0
+     - 9.0
+     - as signed off
+     - as signed off
+     - as signed off
