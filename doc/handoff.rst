@@ -11,6 +11,10 @@ final stages as they stand and adds only the top's timing views and
 abstract. It fails when a file is missing or empty or a check fails.
 Nothing under ``build/`` is committed.
 
+Run it with the ``THREADS`` that ``make signoff`` used. The layout's stage
+keys hold the thread count, so another count would make the stages again,
+and the target stops instead and names the count to use.
+
 Files
 -----
 

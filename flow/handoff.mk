@@ -153,8 +153,20 @@ handoff-liberty-bad: $(CHECKS_HANDOFF)/liberty_flat.txt $(HANDOFF)/simd_array/si
 	@grep -E '^FAIL' $(CHECKS_HANDOFF)/liberty_bad.log
 	@echo "liberty arcs refused the slow view with op_valid's arcs scaled, as it must"
 
-# Every view present and checked, then the flat timing reports
-handoff: handoff-files
+# Every view present and checked, then the flat timing reports. The layout's
+# final stages are taken as make signoff left them. Their keys hold the
+# thread count, and another count would route both levels again, so the
+# hand-off stops unless THREADS is the one that built them.
+HANDOFF_LAYOUT := $(LP)/6_final.gds $(LP)/6_final.def $(LP)/6_final.v $(LP)/lane_pair.lef $(LP)/lane_pair_ss.lib \
+  $(LP)/lane_pair_tt.lib $(LP)/lane_pair_ff.lib $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.gds
+
+handoff:
+	@for file in $(HANDOFF_LAYOUT); do \
+	  test -s $$file || { echo "handoff: no $$file; make signoff builds both levels first"; exit 1; }; done
+	@for key in $(LP)/6_final.key $(TOP)/6_final.key; do \
+	  built=$$(tail -n 1 $$key | awk '{print $$NF}'); \
+	  test "$$built" = "$(THREADS)" || { echo "handoff: $$key was built with THREADS=$$built; run make handoff THREADS=$$built"; exit 1; }; done
+	$(MAKE) handoff-files
 	$(MAKE) handoff-abstracts
 	$(MAKE) handoff-liberty
 	$(MAKE) top-flat-timing

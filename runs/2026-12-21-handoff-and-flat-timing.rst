@@ -10,9 +10,17 @@ in the 740 pin shapes only. The flat timing and the Liberty check read the
 netlists and extraction of the sign-off runs themselves. The whole target
 took 1 min 16 s after the layout and sign-off were built: the top's views
 (3 x 4 s), copies and checks, and the flat timing of both modes (39 s).
-From a clean checkout make also streams the top's GDS again (18 s), because
-that step has no stage key and goes by file dates. The streamed GDS of the
-signed-off DEF was the same file, byte for byte.
+From a clean checkout make also streams the top's GDS again (14 to 18 s),
+because that step has no stage key and goes by file dates. The streamed GDS
+of the signed-off DEF was the same file, byte for byte.
+
+A trial with another thread count (3, where the layout was built with 2)
+made the partition's stages from the floorplan to the final database and
+the top's from the floorplan to the clock tree again, because every stage
+key holds the thread count. Their outputs came out the same, byte for
+byte, but routing could not be relied on to, so ``make handoff`` now stops
+when ``THREADS`` differs from the count in both levels' final keys. Run
+again at ``THREADS=2``, after the top's final stage, it took 1 min 18 s.
 
 Pins on the notch's edge
 ------------------------
