@@ -128,7 +128,7 @@ clock to the outputs do not, and take it from the timer that reads the
 view. The level above must therefore time the views with the same derating
 on, as the top's sign-off does with the partition's views. Without it, the
 top's output paths read 10 to 31 ps more slack through the views than in
-flat timing.
+flat timing (run of ``f8176cc``).
 
 The SRAM has a typical Liberty only, which every corner reads, with the
 partition's own derating of 10% on it. Any figure from these views on a
@@ -140,8 +140,9 @@ Checks
 ------
 
 ``make handoff`` runs these after collecting the files. Each was seen to
-fail on a bad input, which its ``-bad`` target builds from the real view.
-The figures of the last run are in ``runs/2026-12-21-handoff-and-flat-timing.rst``.
+fail on a bad input, and the last three have a ``-bad`` target that builds
+one from the real view. The figures quoted here are from the run at
+``f8176cc`` in ``runs/2026-12-21-handoff-and-flat-timing.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -174,14 +175,14 @@ The Liberty check times each port at time 0 of its clock, with propagated
 clocks, the specification's uncertainty and sign-off's derating, and
 without the port budgets, which would need the registers inside the
 netlist. Its slacks are therefore not the sign-off figures, and the hold
-slacks of inputs come out negative; the check compares the two sides only.
+slacks of inputs come out negative. The check compares the two sides only.
 The 5 ps tolerance is 0.45% of the core period. It covers the model's
 table lookup and the 3.0 ps by which the slow view's setup arc of
 ``axi_rvalid`` reads short of the flat path (all other arcs agree within
 0.5 ps).
 
 The sign-off command's own abstract check serves drawn cells on the
-sky130 and IHP kits only; on ASAP7 it stops with "asap7 has no deck for
+sky130 and IHP kits only. On ASAP7 it stops with "asap7 has no deck for
 drawn layouts". ``scripts/check_abstract.py`` stands in for it. The
 partition's abstract is also held by the top's sign-off run (its
 ``macros`` check compares it with the LEF that the top was built with).
