@@ -128,7 +128,8 @@ clock to the outputs do not, and take it from the timer that reads the
 view. The level above must therefore time the views with the same derating
 on, as the top's sign-off does with the partition's views. Without it, the
 top's output paths read 10 to 31 ps more slack through the views than in
-flat timing (run of ``f8176cc``).
+flat timing (a trial recorded in
+``runs/2026-12-21-handoff-and-flat-timing.rst``).
 
 The SRAM has a typical Liberty only, which every corner reads, with the
 partition's own derating of 10% on it. Any figure from these views on a
