@@ -96,8 +96,12 @@ $(TOP)/6_final.odb: $(TOP)/6_final.key
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/simd_array/stream.py
-	$(call timed,stream,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< \
+$(TOP)/6_final.gds.key: $(TOP)/6_final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/simd_array/stream.py $(KLAYOUT_TECH) \
+                        $(wildcard $(PLATFORM_DIR)/gds/*.gds) flow/asap7.mk FORCE
+	$(call stage_key,$(shell klayout -v 2>/dev/null) $(LEFS))
+
+$(TOP)/6_final.gds: $(TOP)/6_final.gds.key
+	$(call timed,stream,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(TOP)/6_final.def \
 	  -rd lefs="$(LEFS) $(abspath $(PARTITION_LEF))" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PARTITION_GDS)" \
 	  -rd black_boxes='fakeram7_.*' -rd partition=lane_pair -rd partitions=8 \
 	  -rd top=simd_array -rd out=$@ -r flow/simd_array/stream.py > $(TOP)/6_final_stream.log 2>&1)
