@@ -123,15 +123,15 @@ port-skew-bad:
 	@grep -E '^FAIL' $(CHECKS)/skew_bad.log
 	@echo "port-skew refused tests/cases/bad_skew, as it must"
 
-# Length and slack of every hop of the long buses on the routed top, for
-# doc/bus_plan.rst
+# Stations, and length and slack of every hop of the long buses on the routed
+# top, for doc/bus_plan.rst
 .PHONY: bus-report
 bus-report:
-	LAYOUT=$(TOP)/6_final.odb $(TOP_VIEWS) $(call layout,flow/simd_array/bus_report.tcl,$(TOP)/bus_report.log)
-	@grep '^bus' $(TOP)/bus_report.log
+	LAYOUT=$(TOP)/6_final.odb TABLES=$(TOP)/bus_report $(TOP_VIEWS) $(call layout,flow/simd_array/bus_report.tcl,$(TOP)/bus_report.log)
+	@grep -E '^(bus|unit)' $(TOP)/bus_report.log
 
-# Share of the M6 and M7 tracks over each partition that the top's wires
-# take, for doc/bus_plan.rst
+# Routing layers of the long buses, and the share of the M6 and M7 tracks
+# over each partition that the top's wires take, for doc/bus_plan.rst
 .PHONY: layer-use
 layer-use:
-	python3 scripts/layer_use.py $(TOP)/6_final.def $(PARTITION_LEF)
+	python3 scripts/layer_use.py $(TOP)/6_final.def $(PARTITION_LEF) --tsv $(TOP)/layer_use
