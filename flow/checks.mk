@@ -123,15 +123,67 @@ port-skew-bad:
 	@grep -E '^FAIL' $(CHECKS)/skew_bad.log
 	@echo "port-skew refused tests/cases/bad_skew, as it must"
 
-# Stations, and length and slack of every hop of the long buses on the routed
-# top, for doc/bus_plan.rst
-.PHONY: bus-report
+# Tables of the documents
+#
+# The bus plan, the integration notes and the pin map take their tables from
+# the final build, written into the documents by the targets below. The build
+# cannot tell which commit made it, so BUILD_COMMIT must name it (make
+# doc-tables BUILD_COMMIT=1e1c134).
+BUILD_COMMIT ?=
+TOP_SIGNOFF_RUN := build/signoff/simd_array
+PARTITION_SIGNOFF_RUN := build/signoff/lane_pair
+BUS_TABLES := $(TOP)/bus_report
+LAYER_TABLES := $(TOP)/layer_use
+PORT_TABLES := $(TOP)/port_report
+doc_note = note=$$(python3 scripts/doc_tables.py note $(TOP)/6_final.def $(TOP_SIGNOFF_RUN)/report.json "$(BUILD_COMMIT)") \
+  || { echo "$$note"; exit 1; }
+
+.PHONY: doc-tables pin-map bus-report layer-use bus-plan port-report integration-tables
+doc-tables: pin-map bus-plan integration-tables
+
+# Pin map of the final top by interface
+pin-map:
+	@$(doc_note); \
+	LAYOUT=$(TOP)/6_final.def PARTITION_LEF=$(PARTITION_LEF) OUT=doc/pin_map.rst SOURCE_NOTE="$$note" \
+	  $(call layout,scripts/pin_map.tcl,$(TOP)/pin_map.log) || { tail -n 3 $(TOP)/pin_map.log; exit 1; }
+	@grep '^pin map' $(TOP)/pin_map.log
+
+# Stations, and length and slack of every hop of the long buses. The hops are
+# timed on the sign-off run's parasitics where that run took this DEF, else
+# on the layout's own extraction.
 bus-report:
-	LAYOUT=$(TOP)/6_final.odb TABLES=$(TOP)/bus_report $(TOP_VIEWS) $(call layout,flow/simd_array/bus_report.tcl,$(TOP)/bus_report.log)
+	@if python3 scripts/doc_tables.py signed $(TOP)/6_final.def $(TOP_SIGNOFF_RUN)/report.json; then \
+	  parasitics="SPEF_SLOW=$(TOP_SIGNOFF_RUN)/parasitics/SS.spef SPEF_FAST=$(TOP_SIGNOFF_RUN)/parasitics/FF.spef"; fi; \
+	env LAYOUT=$(TOP)/6_final.odb TABLES=$(BUS_TABLES) $$parasitics $(TOP_VIEWS) \
+	  $(call layout,flow/simd_array/bus_report.tcl,$(TOP)/bus_report.log) || { tail -n 3 $(TOP)/bus_report.log; exit 1; }
 	@grep -E '^(bus|unit)' $(TOP)/bus_report.log
 
 # Routing layers of the long buses, and the share of the M6 and M7 tracks
-# over each partition that the top's wires take, for doc/bus_plan.rst
-.PHONY: layer-use
+# over each partition that the top's wires take
 layer-use:
-	python3 scripts/layer_use.py $(TOP)/6_final.def $(PARTITION_LEF) --tsv $(TOP)/layer_use
+	python3 scripts/layer_use.py $(TOP)/6_final.def $(PARTITION_LEF) --tsv $(LAYER_TABLES)
+
+# The bus plan's tables: the two reports above and the latency bench on the
+# final netlists
+bus-plan: bus-report layer-use latency-netlist
+	@$(doc_note); \
+	python3 scripts/doc_tables.py bus-plan doc/bus_plan.rst "$$note" $(BUS_TABLES) $(LAYER_TABLES) \
+	  $(CHECKS)/latency/latency.log $(TOP_FINAL_NETLIST) $(PARTITION_NETLIST)
+
+# Port timing by interface and the clock pins, on the sign-off run's parasitics
+port-report:
+	@python3 scripts/doc_tables.py signed $(TOP)/6_final.def $(TOP_SIGNOFF_RUN)/report.json || \
+	  { echo "port-report: the sign-off run in $(TOP_SIGNOFF_RUN) did not take $(TOP)/6_final.def"; exit 1; }
+	@LAYOUT=$(TOP)/6_final.odb TABLES=$(PORT_TABLES) $(TOP_VIEWS) SDC=constraints/simd_array_func.sdc \
+	  SPEF_SLOW=$(TOP_SIGNOFF_RUN)/parasitics/SS.spef SPEF_FAST=$(TOP_SIGNOFF_RUN)/parasitics/FF.spef \
+	  $(call layout,flow/simd_array/port_report.tcl,$(TOP)/port_report.log) || { tail -n 3 $(TOP)/port_report.log; exit 1; }
+	@grep -E '^(port|clock pin)' $(TOP)/port_report.log
+
+# The integration notes' tables: sign-off reports of both levels, port
+# timing, flat timing and the scan chains
+integration-tables: port-report top-flat-timing scan-shift
+	@$(doc_note); \
+	python3 scripts/doc_tables.py integration doc/integration.rst "$$note" $(TOP_SIGNOFF_RUN)/report.json \
+	  $(PARTITION_SIGNOFF_RUN)/report.json signoff/simd_array.toml $(PORT_TABLES) \
+	  $(TOP)/flat_timing_func.log $(TOP)/flat_timing_shift.log $(CHECKS)/scan/simd_array_chains.log \
+	  $(CHECKS)/scan/shift_simd_array.log
