@@ -2,6 +2,14 @@
 # source this file through LAYOUT_HOOKS (tools.mk) and call only these procs,
 # so another layout tool needs only its own version of this file.
 
+# Seeds of the placer and the router
+#
+# Both equal laypnr's defaults. They are stated so that a build does not rest
+# on a default that another version may change; every global placement and
+# detailed route of the flow, and the routes of the repair, take them.
+set placement_seed {-random_seed 1}
+set routing_seed {-or_seed 0}
+
 # Trial changes, taken back after they are measured
 proc trial_begin {} {
   begin_trial
@@ -19,7 +27,7 @@ proc trial_undo {} {
 proc repair_extracted {rules setup_margin hold_margin route_args {design_margins {}} {exact 0}} {
   set extract [list -ext_model_file $rules]
   if {$exact} { lappend extract -exact }
-  set options [list -extract_args $extract -hold_margin $hold_margin -route_args $route_args]
+  set options [list -extract_args $extract -hold_margin $hold_margin -route_args [concat $route_args $::routing_seed]]
   if {$setup_margin ne ""} { lappend options -setup_margin $setup_margin }
   if {[llength $design_margins]} {
     lassign $design_margins slew load

@@ -25,7 +25,8 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 file delete -force ${out}_stages
-synthesize -stages ${out}_stages
+# The seed is the default, stated so that the netlist does not rest on it.
+synthesize -seed 0 -stages ${out}_stages
 report_results > ${out}_results.txt
 report_cell_usage > ${out}_cells.txt
 report_checks -path_count 20 > ${out}_paths.txt
