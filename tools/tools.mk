@@ -24,3 +24,8 @@ REQUIRED_TOOLS := gatesyn laypnr eqcheck poppy
 # round's outcome
 ROUTE_CAPACITY_MESSAGE := GRT-9010
 ROUTE_REPAIR_MESSAGES := DRT-9905|RCX-091[01]
+
+# laypnr's lines that the stage figures take, by kind: the global route's
+# overflow, the timing of the route and of each repair round, and the wiring
+# check
+STAGE_MARKERS := --marker overflow=GRT-9010 --marker 'repair=RCX-091[0-2]' --marker wiring=DRT-9905
