@@ -5,17 +5,18 @@ source flow/kit.tcl
 source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/scan_stitch.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(FLOORPLAN)
 read_kit_timing
 read_sdc_strict $::env(SDC)
 set_routing_layers -signal $signal_layers
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$placement_seed
 
 # Scan chains follow the first placement; the second pass takes in their wires.
 scan_stitch clk $scan_chains $scan_chain_limit 0
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$placement_seed
 
 # Port buffers
 #

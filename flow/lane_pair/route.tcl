@@ -15,7 +15,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 read_tree_sdc $::env(SDC) {estimate_parasitics -global_routing}
 
 detailed_route -output_drc $::env(OUT)_drc.rpt -droute_end_iter $route_end_iteration \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1 {*}$routing_seed
 
 # Repair on extracted wires
 #

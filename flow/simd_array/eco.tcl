@@ -7,6 +7,7 @@ source flow/kit.tcl
 source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/simd_array/constraints.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(ROUTED)
 read_top_corners
@@ -102,7 +103,7 @@ puts [format "eco: %d cells sized up, %d nets routed again" [llength $resized] [
 
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
+detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1 {*}$routing_seed
 
 set markers 0
 if {[file exists $::env(OUT)_drc.rpt]} {

@@ -6,6 +6,7 @@ source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/scan_stitch.tcl
 source flow/simd_array/constraints.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(GRID)
 read_kit_timing
@@ -13,13 +14,13 @@ if {$::env(PARTITION_LIB) ne ""} { read_liberty $::env(PARTITION_LIB) }
 read_top_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$placement_seed
 
 # Scan chains follow the first placement; the second pass takes in their
 # wires. The top's core flops outnumber what 7 chains of 600 hold.
 scan_stitch clk $scan_core_chains $scan_chain_limit $scan_core_first
 scan_stitch hclk 1 $scan_chain_limit $scan_fabric_chain
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$placement_seed
 
 # Constant outputs (axi_bready) are judged by their tie cell, ahead of the
 # port buffers that repair puts behind it. Without the partition's timing view

@@ -62,7 +62,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)_congestion_repaired.rpt
 global_connect
 
-detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
+detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1 {*}$routing_seed
 
 # Repair on extracted wires
 #
