@@ -7,10 +7,11 @@ TOP_FLOW := flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_
 PARTITION_LEF := $(LP)/lane_pair.lef
 PARTITION_GDS := $(LP)/6_final.gds
 
-# The partition's timing views come once it has a clock tree. Until then the
-# top places it as a box, and the stages behind the tree wait for them.
-PARTITION_LIB_SS := $(wildcard $(LP)/lane_pair_ss.lib)
-PARTITION_LIB_FF := $(wildcard $(LP)/lane_pair_ff.lib)
+# The partition's timing views are inputs of every stage from the floorplan
+# on, so a top built in one make call from a clean checkout is timed as one
+# built after the partition.
+PARTITION_LIB_SS := $(LP)/lane_pair_ss.lib
+PARTITION_LIB_FF := $(LP)/lane_pair_ff.lib
 TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB="$(PARTITION_LIB_SS)" PARTITION_LIB_FF="$(PARTITION_LIB_FF)" \
   SDC=constraints/simd_array.sdc
 
@@ -98,7 +99,7 @@ $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/simd_array/stream.py
 	$(call timed,stream,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< \
-	  -rd lefs="$(LEFS) $(abspath $(PARTITION_LEF))" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PARTITION_GDS)" \
+	  -rd lefs="$(LEFS) $(abspath $(PARTITION_LEF))" -rd cells="$(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds)) $(PARTITION_GDS)" \
 	  -rd black_boxes='fakeram7_.*' -rd partition=lane_pair -rd partitions=8 \
 	  -rd top=simd_array -rd out=$@ -r flow/simd_array/stream.py > $(TOP)/6_final_stream.log 2>&1)
 	@grep '^stream' $(TOP)/6_final_stream.log

@@ -10,11 +10,7 @@ source flow/simd_array/constraints.tcl
 read_kit_lefs
 read_lef $::env(PARTITION_LEF)
 read_kit_timing
-if {$::env(PARTITION_LIB) ne ""} {
-  read_liberty $::env(PARTITION_LIB)
-} else {
-  puts "floorplan: no timing view of $partition_master yet, its paths are not timed"
-}
+read_liberty $::env(PARTITION_LIB)
 read_verilog $::env(NETLIST)
 link_design simd_array
 read_top_sdc $::env(SDC)

@@ -10,7 +10,7 @@ source $::env(LAYOUT_HOOKS)
 
 read_db $::env(GRID)
 read_kit_timing
-if {$::env(PARTITION_LIB) ne ""} { read_liberty $::env(PARTITION_LIB) }
+read_liberty $::env(PARTITION_LIB)
 read_top_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers
 
@@ -23,14 +23,8 @@ scan_stitch hclk 1 $scan_chain_limit $scan_fabric_chain
 global_placement -incremental -timing_driven -density $place_density {*}$placement_seed
 
 # Constant outputs (axi_bready) are judged by their tie cell, ahead of the
-# port buffers that repair puts behind it. Without the partition's timing view
-# its outputs start no path, so the registers that they feed stay
-# unconstrained and the check only counts them.
-if {$::env(PARTITION_LIB) ne ""} {
-  check_constrained
-} elseif {[catch {check_constrained} message]} {
-  puts "constraint check not judged: $message, partitions without timing views"
-}
+# port buffers that repair puts behind it.
+check_constrained
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
