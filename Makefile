@@ -6,7 +6,9 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-THREADS ?= 4
+# Thread counts are set here, not taken from the environment, so that a
+# shell's THREADS never reaches the stages and their keys.
+THREADS := 4
 export THREADS
 
 include flow/asap7.mk

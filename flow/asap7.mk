@@ -1,7 +1,10 @@
 # ASAP7 views used by synthesis, layout and the checks
 
-FLOW_HOME ?= /opt/orfs/flow
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# The kit's folder is set here, not taken from the environment, where an
+# ORFS installation often leaves its own FLOW_HOME. A make argument still
+# moves it.
+FLOW_HOME := /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
