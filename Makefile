@@ -23,7 +23,8 @@ TOP := build/simd_array
 FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: all signoff pictures lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
-        equivalence early signoff-design unit tools-present ci clean FORCE
+        equivalence early signoff-design unit tools-present ci clean stage-figures \
+        stage-figures-compare stage-figures-bad FORCE
 
 all: lane_pair
 lane_pair: $(LP)/3_place.odb
@@ -160,6 +161,41 @@ FORCE:
 # the project's own checks
 signoff:
 	bash scripts/signoff_all.sh
+
+# Figures of every stage of both levels (build/stage_figures.tsv), and their
+# comparison with another build folder or table, which fails on any
+# difference: make stage-figures-compare OTHER=../other/build
+STAGE_FIGURES = python3 scripts/stage_figures.py $(STAGE_MARKERS)
+
+stage-figures:
+	$(STAGE_FIGURES) table build build/stage_figures.tsv
+
+stage-figures-compare:
+	@test -n "$(OTHER)" || { echo "stage-figures-compare: name the other build as OTHER=FOLDER or OTHER=TABLE"; exit 1; }
+	$(STAGE_FIGURES) compare build $(OTHER)
+
+# The comparison seen failing on two copies of this build: one whose top
+# route log gives 1 ps less setup slack, one whose partition clock-tree log
+# lacks its hold figure. The copies link every other file.
+BAD_FIGURES := build/tests/stage_figures
+
+stage-figures-bad:
+	@rm -rf $(BAD_FIGURES)
+	@for copy in changed missing; do for level in lane_pair simd_array; do \
+	  mkdir -p $(BAD_FIGURES)/$$copy/$$level; ln -s $(abspath build/$$level)/* $(BAD_FIGURES)/$$copy/$$level/; \
+	done; done
+	@rm $(BAD_FIGURES)/changed/simd_array/5_route.log
+	@awk '$$1 == "figure" && $$2 == "setup_wns_ps" { $$3 = $$3 - 1 } { print }' $(TOP)/5_route.log \
+	  > $(BAD_FIGURES)/changed/simd_array/5_route.log
+	@rm $(BAD_FIGURES)/missing/lane_pair/4_cts.log
+	@grep -v '^figure hold_wns_ps' $(LP)/4_cts.log > $(BAD_FIGURES)/missing/lane_pair/4_cts.log
+	@if $(STAGE_FIGURES) compare build $(BAD_FIGURES)/changed > $(BAD_FIGURES)/changed.log 2>&1; then \
+	  echo "stage-figures passed a build whose setup slack differs"; exit 1; fi
+	@grep -E '^(!=|FAIL)' $(BAD_FIGURES)/changed.log
+	@if $(STAGE_FIGURES) table $(BAD_FIGURES)/missing > $(BAD_FIGURES)/missing.log 2>&1; then \
+	  echo "stage-figures passed a build without a hold figure"; exit 1; fi
+	@grep '^FAIL' $(BAD_FIGURES)/missing.log
+	@echo "stage-figures refused a changed and a missing figure, as it must"
 
 # Small layout picture of the routed partition for the documents
 pictures: doc/images/lane_pair.png
