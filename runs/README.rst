@@ -307,3 +307,30 @@ partitions' or the taps'.
      - 0
      - 0
      - 4,431
+   * - ``2026-12-21-repeatability`` (``42064bc``, two clean builds)
+     - ``lane_pair``
+     - final database, GDS and views; both builds equal in every figure
+     - 53.6
+     - 0
+     - 9.9
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 3,648
+   * - ``2026-12-21-repeatability`` (``42064bc``, two clean builds)
+     - ``simd_array``
+     - slew ECO and final GDS; both builds equal in every figure
+     - 22.0
+     - 0
+     - 10.1
+     - 0 (3,028 edges over the adjusted capacity)
+     - 0
+     - 4,431
+   * - ``2026-12-21-repeatability`` (``42064bc``, one ``make top-final``)
+     - ``simd_array``
+     - placement without the partition's timing view, stopped at the clock tree
+     - -76.9
+     - -1,747
+     - -7.4
+     - not routed
+     - not routed
+     - 3,253
