@@ -37,7 +37,7 @@ $(LP)/5_1_grt.odb: $(LP)/5_1_grt.key
 $(LP)/5_2_route.key: $(LP)/5_1_grt.odb constraints/lane_pair.sdc flow/lane_pair/route.tcl $(LP_BACKEND) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
-$(LP)/5_2_route.odb: private THREADS := $(ROUTE_THREADS)
+$(LP)/5_2_route.odb: private override THREADS := $(ROUTE_THREADS)
 $(LP)/5_2_route.odb: $(LP)/5_2_route.key
 	$(call timed,route,GLOBAL_ROUTE=$(LP)/5_1_grt.odb SDC=constraints/lane_pair.sdc OUT=$(LP)/5_2_route \
 	  $(call layout,flow/lane_pair/route.tcl,$(LP)/5_2_route.log))

@@ -15,7 +15,9 @@ PARTITION_LIB_FF := $(LP)/lane_pair_ff.lib
 TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB="$(PARTITION_LIB_SS)" PARTITION_LIB_FF="$(PARTITION_LIB_FF)" \
   SDC=constraints/simd_array.sdc
 
-# Detailed routing is the one stage that runs on 8 threads.
+# Detailed routing is the one stage that runs on 8 threads. A THREADS
+# argument to make leaves it, so that its key and its run agree; a
+# ROUTE_THREADS argument moves it.
 ROUTE_THREADS := 8
 
 .PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-image top-picture top-bumps top-signoff top-flat-timing \
@@ -70,7 +72,7 @@ $(TOP)/5_route.key: $(TOP)/4_cts.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(T
                     flow/simd_array/report.tcl $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
-$(TOP)/5_route.odb: private THREADS := $(ROUTE_THREADS)
+$(TOP)/5_route.odb: private override THREADS := $(ROUTE_THREADS)
 $(TOP)/5_route.odb: $(TOP)/5_route.key
 	$(call timed,route,TREE=$(TOP)/4_cts.odb $(TOP_VIEWS) OUT=$(TOP)/5_route \
 	  $(call layout,flow/simd_array/route.tcl,$(TOP)/5_route.log))
@@ -81,7 +83,7 @@ $(TOP)/5_eco.key: $(TOP)/5_route.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(T
                   flow/simd_array/report.tcl $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
-$(TOP)/5_eco.odb: private THREADS := $(ROUTE_THREADS)
+$(TOP)/5_eco.odb: private override THREADS := $(ROUTE_THREADS)
 $(TOP)/5_eco.odb: $(TOP)/5_eco.key
 	$(call timed,eco,ROUTED=$(TOP)/5_route.odb $(TOP_VIEWS) OUT=$(TOP)/5_eco \
 	  $(call layout,flow/simd_array/eco.tcl,$(TOP)/5_eco.log))
