@@ -149,8 +149,10 @@ Thread count
 ------------
 
 Results do not depend on the thread count. Clone ``d`` of the fixed branch
-built both levels with ``THREADS=2`` on the make command line, which also
-sets the detailed routes' count, so every stage of it ran on 2 threads. It
+built both levels with ``THREADS=2`` on the make command line, which at that
+commit also set the detailed routes' count, so every stage of it ran on 2
+threads. The routes now keep their own count (and their key) unless
+``ROUTE_THREADS`` is given. It
 is equal to ``a`` (4 threads, 8 for detailed routing) in all 145 figures,
 synthesis included. A partition placement at 1 and at 8 threads gave the
 same DEF as at 4.
