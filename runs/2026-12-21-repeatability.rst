@@ -178,6 +178,10 @@ Checks after the fixes
        and the layout tool's seed variable exported
      - the partition's netlists, DEFs, SPEF, GDS and views the same files;
        stages ran on 4 and 8 threads with the kit in ``/opt/orfs``
+   * - ``g`` (``a01a490``, routes keeping their thread count)
+     - ``make final gds views``, then ``make top-final``
+     - all 145 figures equal; ``make check-floorplan``, ``check-floorplan-bad``
+       and ``equivalence`` pass
 
 The seeds that are now stated are the defaults, and ``c`` confirms that
 they change no result.
@@ -185,7 +189,7 @@ they change no result.
 What was not checked
 --------------------
 
-Sign-off was not run on these builds. All six clones were built on one
+Sign-off was not run on these builds. All seven clones were built on one
 machine with one set of tool versions, so a build on another machine or with other
 versions is untested. The signed-off databases were compared, but the make
 calls that built them are not recorded.
