@@ -7,14 +7,17 @@ TOP_FLOW := flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_
 PARTITION_LEF := $(LP)/lane_pair.lef
 PARTITION_GDS := $(LP)/6_final.gds
 
-# The partition's timing views come once it has a clock tree. Until then the
-# top places it as a box, and the stages behind the tree wait for them.
-PARTITION_LIB_SS := $(wildcard $(LP)/lane_pair_ss.lib)
-PARTITION_LIB_FF := $(wildcard $(LP)/lane_pair_ff.lib)
+# The partition's timing views are inputs of every stage from the floorplan
+# on, so a top built in one make call from a clean checkout is timed as one
+# built after the partition.
+PARTITION_LIB_SS := $(LP)/lane_pair_ss.lib
+PARTITION_LIB_FF := $(LP)/lane_pair_ff.lib
 TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB="$(PARTITION_LIB_SS)" PARTITION_LIB_FF="$(PARTITION_LIB_FF)" \
   SDC=constraints/simd_array.sdc
 
-# Detailed routing is the one stage that runs on 8 threads.
+# Detailed routing is the one stage that runs on 8 threads. A THREADS
+# argument to make leaves it, so that its key and its run agree; a
+# ROUTE_THREADS argument moves it.
 ROUTE_THREADS := 8
 
 .PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-image top-picture top-bumps top-signoff top-flat-timing \
@@ -69,7 +72,7 @@ $(TOP)/5_route.key: $(TOP)/4_cts.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(T
                     flow/simd_array/report.tcl $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
-$(TOP)/5_route.odb: private THREADS := $(ROUTE_THREADS)
+$(TOP)/5_route.odb: private override THREADS := $(ROUTE_THREADS)
 $(TOP)/5_route.odb: $(TOP)/5_route.key
 	$(call timed,route,TREE=$(TOP)/4_cts.odb $(TOP_VIEWS) OUT=$(TOP)/5_route \
 	  $(call layout,flow/simd_array/route.tcl,$(TOP)/5_route.log))
@@ -80,7 +83,7 @@ $(TOP)/5_eco.key: $(TOP)/5_route.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(T
                   flow/simd_array/report.tcl $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
-$(TOP)/5_eco.odb: private THREADS := $(ROUTE_THREADS)
+$(TOP)/5_eco.odb: private override THREADS := $(ROUTE_THREADS)
 $(TOP)/5_eco.odb: $(TOP)/5_eco.key
 	$(call timed,eco,ROUTED=$(TOP)/5_route.odb $(TOP_VIEWS) OUT=$(TOP)/5_eco \
 	  $(call layout,flow/simd_array/eco.tcl,$(TOP)/5_eco.log))
@@ -97,12 +100,12 @@ $(TOP)/6_final.odb: $(TOP)/6_final.key
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 $(TOP)/6_final.gds.key: $(TOP)/6_final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/simd_array/stream.py $(KLAYOUT_TECH) \
-                        $(wildcard $(PLATFORM_DIR)/gds/*.gds) flow/asap7.mk FORCE
+                        $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds)) flow/asap7.mk FORCE
 	$(call stage_key,$(shell klayout -v 2>/dev/null) $(LEFS))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.gds.key
 	$(call timed,stream,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(TOP)/6_final.def \
-	  -rd lefs="$(LEFS) $(abspath $(PARTITION_LEF))" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PARTITION_GDS)" \
+	  -rd lefs="$(LEFS) $(abspath $(PARTITION_LEF))" -rd cells="$(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds)) $(PARTITION_GDS)" \
 	  -rd black_boxes='fakeram7_.*' -rd partition=lane_pair -rd partitions=8 \
 	  -rd top=simd_array -rd out=$@ -r flow/simd_array/stream.py > $(TOP)/6_final_stream.log 2>&1)
 	@grep '^stream' $(TOP)/6_final_stream.log

@@ -6,30 +6,25 @@ source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/scan_stitch.tcl
 source flow/simd_array/constraints.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(GRID)
 read_kit_timing
-if {$::env(PARTITION_LIB) ne ""} { read_liberty $::env(PARTITION_LIB) }
+read_liberty $::env(PARTITION_LIB)
 read_top_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$placement_seed
 
 # Scan chains follow the first placement; the second pass takes in their
 # wires. The top's core flops outnumber what 7 chains of 600 hold.
 scan_stitch clk $scan_core_chains $scan_chain_limit $scan_core_first
 scan_stitch hclk 1 $scan_chain_limit $scan_fabric_chain
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$placement_seed
 
 # Constant outputs (axi_bready) are judged by their tie cell, ahead of the
-# port buffers that repair puts behind it. Without the partition's timing view
-# its outputs start no path, so the registers that they feed stay
-# unconstrained and the check only counts them.
-if {$::env(PARTITION_LIB) ne ""} {
-  check_constrained
-} elseif {[catch {check_constrained} message]} {
-  puts "constraint check not judged: $message, partitions without timing views"
-}
+# port buffers that repair puts behind it.
+check_constrained
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
