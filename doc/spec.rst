@@ -330,10 +330,30 @@ behind ``rtl/clock_gate.sv``) gate every register-file register, the FMA
 stages, the stations and wide data registers by their enables, with the
 test enable tied to ``scan_en``.
 
-The core clock enters at the hub and runs a trunk along the spine. The top
-tree balances each partition's clock pin against the partition's own
-insertion delay, so the neighbor hops and the station-to-partition paths
-see small skew.
+The core clock enters at the hub and runs a trunk along the spine. A
+partition's registers are clocked one insertion delay after its clock pin
+(about 235 ps at SS, the ``max_clock_tree_path`` arc of its slow timing
+view). The top's tree places each partition pin so that these registers are
+clocked together with the stations and reduction nodes on the partition's
+bus ports, and with the neighbor partitions.
+
+Boundary skew is the clock arrival at the capturing registers less that at
+the launching registers, on a path across a partition's edge, at the slow
+corner. It must stay within 50 ps either way on every neighbor hop and on
+every path between a partition and its station or node. The limit follows
+from the port budgets. Both levels count their port delays from the mean
+clock arrival at their own registers and give the other side a minimum
+delay of 0, so hold across the edge rests on the path's own delay alone.
+The tightest case is a partition output into a top register. The fast view
+lets ``red_valid`` change about 45 ps after the partition's registers are
+clocked (182 ps clock-to-output less 137 ps of insertion), and the top
+register needs 14 ps of that (6 ps hold time and 8 ps uncertainty). The
+remaining 30 ps at FF is 50 ps at SS, because the top's tree is about 0.6
+times as fast at FF (mean latency 0.26 against 0.43 ns). Setup does not
+bind: the neighbor hop's 190 ps for the top's wire leaves over 150 ps
+beyond the 20 um wire at the corner, and the station paths have more.
+``make port-skew`` measures the boundary skew on the final layout with the
+top's extracted parasitics.
 
 Power
 -----
