@@ -104,16 +104,19 @@ ir-split-bad:
 	@grep -E '^FAIL' $(CHECKS)/ir_split_bad.log
 	@echo "ir-split refused tests/cases/bad_ir_split, as it must"
 
-# Skew at port registers and across the partition boundary
-TOP_SIGNOFF_SPEF := build/signoff/simd_array/parasitics/SS.spef
+# Skew at port registers and across the partition boundary, against the
+# specification's limit. TOP_RUN names the top's sign-off run.
+TOP_RUN ?= build/signoff/simd_array
 SKEW_INPUTS = DEF=$(TOP)/6_final.def LEFS="$(LEFS) $(PARTITION_LEF)" LIBS="$(filter-out $(SRAM_LIB),$(LIBS_SS))" \
-  PARTITION_LIB=$(LP)/lane_pair_ss.lib SDC="constraints/simd_array_func.sdc" SPEF=$(TOP_SIGNOFF_SPEF)
+  PARTITION_LIB=$(LP)/lane_pair_ss.lib SDC="constraints/simd_array_func.sdc" SPEF=$(TOP_RUN)/parasitics/SS.spef
+SKEW_REPORTS = PARTITION_REPORT=build/signoff/lane_pair/report.json TOP_REPORT=$(TOP_RUN)/report.json
 
 port-skew:
-	@$(SKEW_INPUTS) PARTITION_REPORT=build/signoff/lane_pair/report.json TOP_REPORT=build/signoff/simd_array/report.json \
-	  OUT=$(CHECKS)/skew bash scripts/port_skew.sh
+	@$(SKEW_INPUTS) $(SKEW_REPORTS) OUT=$(CHECKS)/skew bash scripts/port_skew.sh
 
-# A partition view without its insertion delay, and reports without skew figures
+# A partition view without its insertion delay with reports without skew
+# figures, and then the fast view read in place of the slow one, which puts
+# the partitions' registers about 95 ps early against the stations
 port-skew-bad:
 	@mkdir -p $(CHECKS)
 	@if $(SKEW_INPUTS) PARTITION_LIB=tests/cases/bad_skew/lane_pair_ss.lib PARTITION_REPORT=tests/cases/bad_skew/lane_pair.json \
@@ -121,7 +124,11 @@ port-skew-bad:
 	    > $(CHECKS)/skew_bad.log 2>&1; then \
 	  cat $(CHECKS)/skew_bad.log; echo "port-skew passed without the skew figures"; exit 1; fi
 	@grep -E '^FAIL' $(CHECKS)/skew_bad.log
-	@echo "port-skew refused tests/cases/bad_skew, as it must"
+	@if $(SKEW_INPUTS) PARTITION_LIB=$(LP)/lane_pair_ff.lib $(SKEW_REPORTS) OUT=$(CHECKS)/skew_fast_view \
+	    bash scripts/port_skew.sh > $(CHECKS)/skew_fast_view.log 2>&1; then \
+	  cat $(CHECKS)/skew_fast_view.log; echo "port-skew passed the fast view read as the slow one"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS)/skew_fast_view.log
+	@echo "port-skew refused tests/cases/bad_skew and the fast view, as it must"
 
 # Length and slack of every hop of the long buses on the routed top, for
 # doc/bus_plan.rst

@@ -2,7 +2,7 @@
 # slow corner: the top's clock arrival at each partition's clk pin plus the
 # partition's insertion delay from its timing view, against the top's
 # registers on the other side (stations, reduction nodes) and against the
-# neighbor partitions.
+# neighbor partitions, held to the specification's limit of 50 ps.
 #
 # Environment: DEF, LEFS, LIBS, PARTITION_LIB, SDC, and SPEF when the top has
 # been extracted.
@@ -110,6 +110,10 @@ proc top_registers {pins direction} {
   foreach end $ends {
     set inst [get_cells -of_objects $end]
     if {$inst eq "" || [get_property $inst ref_name] eq "lane_pair"} continue
+    # A station's clock gate takes io_rvalid as its enable. Its clock pin lies
+    # ahead of the station's registers by design, and the gating check times
+    # that path, so the gate is no register of the boundary.
+    if {[string match ICG* [get_property $inst ref_name]]} continue
     set clock [get_pins -quiet [get_full_name $inst]/CLK]
     if {$clock ne ""} { lappend clocks $clock }
   }
@@ -138,4 +142,11 @@ foreach part $partitions {
 
 puts [format "FIGURE boundary_neighbor_skew_ps %.1f" $worst_hop]
 puts [format "FIGURE boundary_station_skew_ps %.1f" $worst_station]
-puts "PASS port-skew boundary: every number read"
+
+# Either sign counts: a late capture costs hold, an early one setup.
+set limit 50.0
+set over {}
+if {abs($worst_hop) > $limit} { lappend over [format "neighbor hop %.1f ps" $worst_hop] }
+if {abs($worst_station) > $limit} { lappend over [format "station path %.1f ps" $worst_station] }
+if {[llength $over]} { fail "[join $over {, }] over the specification's $limit ps" }
+puts "PASS port-skew boundary: neighbor hops and station paths within the specification's $limit ps"
