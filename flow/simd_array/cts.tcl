@@ -55,12 +55,18 @@ foreach max_skew $clock_max_skews {
 build_tree [lindex $best 0]
 puts [format "clock tree: skew limit %s ps kept, hold missed by %.0f ps in total" [lindex $best 0] [hold_shortfall]]
 
-# Gated branches
+# Branch balance
 #
-# The tree builder balances the branches behind clock gates coarsely: the
-# stations and nodes of the west half came out 40 to 70 ps ahead of the rest.
-# A buffer goes ahead of each gate whose registers are early by more than the
-# tolerance, one a pass, until none is.
+# The tree builder counts each partition's clock pin with the insertion delay
+# of its slow view, and the partitions' registers came out level with the
+# ungated registers of the top. The registers behind the clock gates, which
+# are most of the top, came out about 35 ps later than both, so the stations
+# and nodes were late against the partitions. Each group of registers that is
+# early against the median by more than the tolerance gets a buffer ahead of
+# it, one a pass, until none is: a gate's registers at the gate, the ungated
+# registers of a leaf on a buffer of their own. A partition counts with its
+# registers (clock pin arrival plus the view's max_clock_tree_path at the
+# pin's slew) and is held to the stations and nodes on its bus ports.
 proc clock_gate_of {pin} {
   set net [get_nets -of_objects $pin]
   for {set level 0} {$level < 16} {incr level} {
@@ -75,33 +81,110 @@ proc clock_gate_of {pin} {
   return ""
 }
 
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set delayed 0
-for {set pass 0} {$pass < 8} {incr pass} {
+proc insertion_table {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set arc {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
+  if {![regexp $arc $text -> template values]} { error "no max_clock_tree_path arc in $lib" }
+  set index_pattern [string map [list @template $template] {lu_table_template\(@template\)\s*\{[^\}]*?index_1\("([^"]+)"\)}]
+  if {![regexp $index_pattern $text -> index]} { error "no index for template $template in $lib" }
+  list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]
+}
+
+proc insertion_at {table slew} {
+  lassign $table index values
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $index $i+1]} {incr i} {}
+  lassign [lrange $index $i $i+1] x0 x1
+  lassign [lrange $values $i $i+1] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# A new buffer goes where the load's driver stands: a partition's clock pin
+# lies inside its outline, and a buffer put there was legalized far away.
+proc driver_location {pin} {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Top registers on the partitions' bus ports (stations and reduction nodes)
+set insertion [insertion_table $::env(PARTITION_LIB)]
+set partitions [get_cells -filter "ref_name == $partition_master" *]
+set port_registers {}
+foreach part $partitions {
+  set name [get_full_name $part]
+  set ends [concat [get_fanin -to [get_pins "$name/bc_valid $name/io_valid"] -startpoints_only -flat] \
+    [get_fanout -from [get_pins "$name/red_valid $name/io_rvalid"] -endpoints_only -flat]]
+  foreach end $ends {
+    set cell [get_cells -of_objects $end]
+    if {$cell eq "" || [get_property $cell ref_name] eq $partition_master} continue
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set clock [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock ne ""} { dict set port_registers [get_full_name $clock] $clock }
+  }
+}
+
+set delayed {partition 0 gate 0 leaf 0}
+for {set pass 0} {$pass < 12} {incr pass} {
   estimate_parasitics -placement
   set arrivals {}
   set branches {}
+  set loads {}
   foreach pin [all_registers -clock_pins -clock clk] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} continue
     set arrival [get_property $pin arrival_max_rise]
-    lappend arrivals $arrival
-    set gate [clock_gate_of $pin]
-    if {$gate ne ""} { dict lappend branches $gate $arrival }
+    if {$master eq $partition_master} {
+      set branch "partition [get_full_name $cell]"
+      set arrival [expr {$arrival + [insertion_at $insertion [get_property $pin slew_max_rise]]}]
+      dict set loads $branch $pin
+    } else {
+      lappend arrivals $arrival
+      set gate [clock_gate_of $pin]
+      if {$gate ne ""} {
+        set branch "gate $gate"
+        dict set loads $branch [get_pins $gate/CLK]
+      } else {
+        set branch "leaf [get_full_name [get_nets -of_objects $pin]]"
+        dict lappend loads $branch $pin
+      }
+    }
+    dict lappend branches $branch $arrival
   }
   set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  set station_arrivals [lmap clock [dict values $port_registers] {get_property $clock arrival_max_rise}]
+  set station_median [lindex [lsort -real $station_arrivals] [expr {[llength $station_arrivals] / 2}]]
   set early 0
-  dict for {gate values} $branches {
+  dict for {branch values} $branches {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$median - $mean < $clock_balance_tolerance} continue
-    lassign [[sta::sta_to_db_inst [get_cells $gate]] getLocation] x y
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $gate/CLK] -buffer_name clock_delay \
-      -net_name clock_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[lindex $branch 0] eq "partition"} {
+      if {$station_median - $mean < $partition_balance_tolerance} continue
+    } elseif {$median - $mean < $clock_balance_tolerance} continue
+    set load [dict get $loads $branch]
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $load -buffer_name clock_delay -net_name clock_delay \
+      -location [driver_location [lindex $load 0]]
+    dict incr delayed [lindex $branch 0]
     incr early
   }
-  incr delayed $early
   if {!$early} break
+  detailed_placement
 }
-puts [format "clock balance: %d buffers ahead of clock gates, median register arrival %.1f ps" $delayed $median]
+
+# Repairs keep the delay buffers as they are.
+set_dont_touch [get_cells clock_delay*]
+estimate_parasitics -placement
+puts [format "clock balance: delay buffers ahead of partitions %d, gates %d, leaves %d" \
+  [dict get $delayed partition] [dict get $delayed gate] [dict get $delayed leaf]]
+puts [format "clock balance: median register arrival %.1f ps, %.1f ps at the stations and nodes" $median $station_median]
+foreach part $partitions {
+  set pin [get_pins [get_full_name $part]/clk]
+  puts [format "clock balance: %s registers at %.1f ps" [get_full_name $part] \
+    [expr {[get_property $pin arrival_max_rise] + [insertion_at $insertion [get_property $pin slew_max_rise]]}]]
+}
 
 # Port budgets count from the built tree from here on.
 read_top_tree_sdc $::env(SDC)

@@ -54,6 +54,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skews {30 45 63 80}
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 30
+set partition_balance_tolerance 15
 set hold_margin 10
 set routed_setup_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
