@@ -307,3 +307,21 @@ partitions' or the taps'.
      - 0
      - 0
      - 4,431
+   * - ``2026-12-21-top-clock-tree`` (branch balance)
+     - ``simd_array``
+     - detailed route, repaired on extracted wires; the slew ECO stopped on 6 shorts
+     - 21.7
+     - 0
+     - 10.2
+     - 0 (2,030 congested gcells reported, 2,171 on ``1e1c134``)
+     - 0
+     - 4,460
+   * - ``2026-12-21-top-clock-tree`` (``--only slack,clocks,electrical``)
+     - ``simd_array``
+     - sign-off, slack and clocks passed, electrical failed on 42 slews (no slew ECO)
+     - 20.2
+     - 0
+     - 9.3
+     - 0
+     - not run
+     - 4,460
