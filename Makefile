@@ -160,7 +160,7 @@ FORCE:
 # Every level from the checkout to GDS, the sign-off command at each level and
 # the project's own checks
 signoff:
-	bash scripts/signoff_all.sh
+	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff_all.sh
 
 # Figures of every stage of both levels (build/stage_figures.tsv), and their
 # comparison with another build folder or table, which fails on any

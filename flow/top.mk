@@ -137,7 +137,7 @@ $(TOP)/power_sources.toml: $(TOP)/2_pdn.odb $(LP)/2_floorplan.def flow/simd_arra
 top-signoff: $(TOP)/6_final.gds $(LP)/lane_pair_tt.lib
 	@test -f build/signoff/lane_pair/report.json || \
 	  { echo "top-signoff: no build/signoff/lane_pair/report.json; run the partition's sign-off first"; exit 1; }
-	signoff run signoff/simd_array.toml -j 8 --out build/signoff/simd_array
+	signoff run signoff/simd_array.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/simd_array
 
 # Flat timing of the top and its eight partitions from both levels' sign-off
 # runs, in each mode. The second target shows it failing on a bad input: the
