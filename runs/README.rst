@@ -361,3 +361,12 @@ partitions' or the taps'.
      - 0
      - not run
      - 4,460
+   * - ``2026-12-21-top-setup-margin`` (``c057e04``, sign-off slack, clocks, electrical)
+     - ``simd_array``
+     - slew ECO and final GDS
+     - +32.8 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0 (3,028 edges over the adjusted capacity)
+     - 0
+     - 4,488
