@@ -367,6 +367,6 @@ partitions' or the taps'.
      - +32.8 (sign-off)
      - 0
      - +10.0 (sign-off)
-     - 0 (3,028 edges over the adjusted capacity)
+     - not read
      - 0
      - 4,488
