@@ -4,6 +4,12 @@
 # runs north up the west half of its band and back south down the east half,
 # so that it starts and ends near its pins on the south edge. SDFH has only
 # QN, so every stage inverts the shifted data.
+#
+# With the order clock_net, a chain takes the flops of one clock net (one
+# clock gate's, or the ungated ones) in a row before the next, in the same
+# sweep up and down its band. A link between two clock nets meets the skew
+# between two branches of the tree, and a link inside one does not, so this
+# leaves far fewer shift paths for hold repair.
 
 proc scan_clock_root {net} {
   set name [$net getName]
@@ -74,7 +80,60 @@ proc scan_free_output {net} {
   }
 }
 
-proc scan_stitch {clock chain_count limit first_chain} {
+# One band's flops in chain order: by y up the west half and down the east
+# half, either flop by flop or clock net by clock net
+proc scan_band_order {band order} {
+  if {$order eq "location"} {
+    set half [expr {[llength $band] / 2}]
+    set band [lsort -integer -index 1 $band]
+    return [concat [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
+                   [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
+  }
+  if {$order ne "clock_net"} { error "scan stitch: no order $order" }
+  set xs [lsort -integer [lmap entry $band {lindex $entry 1}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set groups {}
+  foreach entry $band {
+    dict lappend groups [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
+  set west {}
+  set east {}
+  dict for {net members} $groups {
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / $count}]
+    if {$x < $middle} {
+      lappend west [list [$net getName] $y [lsort -integer -index 2 $members]]
+    } else {
+      lappend east [list [$net getName] $y [lsort -integer -decreasing -index 2 $members]]
+    }
+  }
+  set chain {}
+  foreach group [lsort -real -index 1 [lsort -index 0 $west]] { lappend chain {*}[lindex $group 2] }
+  foreach group [lsort -real -decreasing -index 1 [lsort -index 0 $east]] { lappend chain {*}[lindex $group 2] }
+  return $chain
+}
+
+# The flop of a chain nearest its scan output port moves to the chain's end,
+# so that the register on the port path sits by the port.
+proc scan_end_near_port {chain port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} { error "scan stitch: no port $port" }
+  lassign [$bterm getFirstPinLocation] found px py
+  set best ""
+  foreach inst $chain {
+    if {[string match *stage1* [$inst getName]]} continue
+    lassign [scan_center $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+  }
+  if {$best eq ""} { return $chain }
+  set inst [lindex $best 1]
+  set at [lsearch -exact $chain $inst]
+  concat [lreplace $chain $at $at] [list $inst]
+}
+
+proc scan_stitch {clock chain_count limit first_chain {order location} {end_near_port 0}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -97,10 +156,9 @@ proc scan_stitch {clock chain_count limit first_chain} {
   set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   for {set c 0} {$c < $chain_count} {incr c} {
     set band [lrange $flops [expr {$c * $count / $chain_count}] [expr {($c + 1) * $count / $chain_count - 1}]]
-    set half [expr {[llength $band] / 2}]
-    set chain [concat [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
-                      [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
-    set chain [lmap entry $chain {lindex $entry 0}]
+    set chain [lmap entry [scan_band_order $band $order] {lindex $entry 0}]
+    set k [lindex $ports $c 0]
+    if {$end_near_port} { set chain [scan_end_near_port $chain "scan_out\[$k\]"] }
 
     # A chain must not end on a synchronizer's first stage: the last flop that
     # is none moves to the end.
@@ -109,7 +167,6 @@ proc scan_stitch {clock chain_count limit first_chain} {
     if {$last == 0} { error "scan stitch: chain of synchronizer first stages only" }
     set chain [concat [lreplace $chain $last-1 $last-1] [lindex $chain $last-1]]
 
-    set k [lindex $ports $c 0]
     set previous [$block findNet "scan_in\[$k\]"]
     foreach inst $chain {
       [$inst findITerm SI] connect $previous

@@ -6,8 +6,16 @@ source $::env(LAYOUT_HOOKS)
 # timed there. The shared SDC gives it a budget on each clock, and the hclk one
 # leaves nothing for the core flops (1111 ps in a 1111 ps cycle), so the layout
 # times the core flops' scan enable by its clk budget alone.
+#
+# scan_en changes only between shift and capture, which the tester separates
+# by at least one shift cycle of 10 ns, so the layout gives its buffer tree
+# the whole core cycle. With the op link's 444 ps it reached the far
+# partitions 45 to 130 ps late, and repair spent SLVT cells on a net that no
+# mode times.
 proc read_top_sdc {file} {
   read_sdc_strict $file
+  set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival hclk] -max 0 -add_delay [get_ports scan_en]
   set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 

@@ -26,9 +26,10 @@ read_spef $spef
 # Pins over the limit less the margin, at the slow corner
 #
 # The pins come from the timer's text report. Each of its lines must be a
-# heading, a log message or a pin over the limit, and the pins must add up
-# to the timer's own count, so that a report in another form stops the stage
-# rather than giving no pins.
+# heading, a log message or a pin over the limit, and an empty list must
+# agree with the timer's worst slew slack, so that a report in another form
+# stops the stage rather than giving no pins. The timer's own count of
+# misses spans both corners and is not compared.
 proc slew_violators {limit} {
   set_max_transition $limit [current_design]
   sta::redirect_string_begin
@@ -43,8 +44,7 @@ proc slew_violators {limit} {
     }
   }
   set pins [lsort -unique $pins]
-  set count [sta::max_slew_violation_count]
-  if {[llength $pins] != $count} { error "eco: slew report gives [llength $pins] pins, the timer counts $count" }
+  if {![llength $pins] && [sta::max_slew_check_slack] < 0} { error "eco: slew report gives no pin, the timer has misses" }
   return $pins
 }
 
@@ -67,12 +67,19 @@ puts [format "eco: %d pins over %d ps before" [llength $violators] $target]
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}]
 set resized {}
 foreach name $violators {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] != 1} { error "eco: pin $name not found" }
-  if {[get_property $pin direction] eq "output"} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $escaped]
+  set port [get_ports -quiet $escaped]
+  if {[llength $pin] + [llength $port] != 1} { error "eco: pin $name not found" }
+  if {[llength $pin] && [get_property $pin direction] eq "output"} {
     set driver $pin
   } else {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver [get_pins -of_objects [get_nets -of_objects [concat $pin $port]] -filter "direction == output"]
+  }
+  if {![llength $driver] && [llength [get_ports -quiet -of_objects [get_nets -of_objects [concat $pin $port]] \
+      -filter "direction == input"]]} {
+    puts "eco: $name is driven by an input port, left for the report"
+    continue
   }
   if {[llength $driver] != 1} { error "eco: no single driver for $name" }
   set inst [get_cells -of_objects $driver]
@@ -80,6 +87,24 @@ foreach name $violators {
   if {$inst_name in $resized} continue
   set master [get_property $inst ref_name]
   set bigger [larger_cell $master]
+
+  # A delay cell comes in one drive only, so a buffer beside it takes over
+  # its wire.
+  if {$bigger eq "" && [string match HB* $master]} {
+    set existing [lmap cell [get_cells -quiet eco_buffer*] {get_full_name $cell}]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $eco_buffer -net [get_nets -of_objects $driver] -buffer_name eco_buffer \
+      -net_name eco_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set added [lmap cell [get_cells -quiet eco_buffer*] {
+      if {[get_full_name $cell] in $existing} continue
+      get_full_name $cell
+    }]
+    if {[llength $added] != 1} { error "eco: no buffer added behind $inst_name" }
+    puts "eco: $inst_name ($master) drives its wire through [lindex $added 0] for $name"
+    lappend resized $inst_name {*}$added
+    continue
+  }
   if {$bigger eq ""} {
     puts "eco: $inst_name ($master) has no larger size, left for the report"
     continue
@@ -88,6 +113,7 @@ foreach name $violators {
   puts "eco: $inst_name $master -> $bigger for $name"
   lappend resized $inst_name
 }
+set resized [lsort -unique $resized]
 
 # Legal placement, and the wires of every net that touches a changed or moved cell
 set block [ord::get_db_block]
@@ -111,7 +137,7 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts [format "eco: %d cells sized up, %d nets routed again" [llength $resized] [dict size $touched]]
+puts [format "eco: %d cells sized up or buffered, %d nets routed again" [llength $resized] [dict size $touched]]
 
 global_route -end_incremental
 global_connect

@@ -41,6 +41,7 @@ set scan_fabric_chain 73
 # of the nine chains that the scan ports leave it, within the about 600 that
 # the specification asks for.
 set scan_chain_limit 610
+set scan_order clock_net
 
 # placement
 set place_density 0.55
@@ -63,6 +64,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set clock_layers M4-M7
 set route_adjustments {M2 0.3 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
 set port_buffer BUFx3_ASAP7_75t_L
+set eco_buffer BUFx4_ASAP7_75t_L
 
 # final
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
