@@ -374,6 +374,17 @@ behind ``rtl/clock_gate.sv``) gate every register-file register, the FMA
 stages, the stations and wide data registers by their enables, with the
 test enable tied to ``scan_en``.
 
+The partition's chains are stitched by location. The top's are stitched
+clock net by clock net, so that a chain takes all the flops behind one
+clock gate before it moves to the next, and each chain ends on the flop
+nearest its scan output port. A shift path between two clock gates meets
+the skew between two branches of the tree, and stitched by location almost
+every link crossed one, which took about 4,700 hold buffers at the tree
+stage (``runs/2026-12-21-top-scan-and-tree.rst``). ``scan_en`` changes only
+between shift and capture, which the tester separates by at least one
+shift cycle, so the layout gives its buffer tree the whole core cycle; both
+sign-off modes hold it constant.
+
 The core clock enters at the hub and runs a trunk along the spine. A
 partition's registers are clocked one insertion delay after its clock pin
 (about 235 ps at SS, the ``max_clock_tree_path`` arc of its slow timing

@@ -370,3 +370,39 @@ partitions' or the taps'.
      - not read
      - 0
      - 4,488
+   * - ``2026-12-21-top-scan-and-tree`` (chains by clock net, ``scan_en`` on 444 ps)
+     - ``simd_array``
+     - routing; stopped at the ECO
+     - -30.9
+     - -399.6
+     - +10.2
+     - not read
+     - 0
+     - 4,354
+   * - ``2026-12-21-top-scan-and-tree`` (chains by clock net, ``scan_en`` over the cycle)
+     - ``simd_array``
+     - slew ECO and final GDS; port skew and slew failed at sign-off
+     - +18.7 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - not read
+     - 0
+     - 4,244
+   * - ``2026-12-21-top-scan-and-tree`` (chains by location, ``scan_en`` over the cycle)
+     - ``simd_array``
+     - slew ECO and final GDS; port skew failed at sign-off
+     - +18.8 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - not read
+     - 0
+     - 4,460
+   * - ``2026-12-21-top-scan-and-tree`` (chains by clock net, ends by their ports, ``05e4854``)
+     - ``simd_array``
+     - slew ECO and final GDS; slack, clocks and electrical pass
+     - +21.0 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - not read
+     - 0
+     - 4,234
