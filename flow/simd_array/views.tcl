@@ -14,8 +14,12 @@ set kit_libs [dict get {slow LIBS_SS typical LIBS_TT fast LIBS_FF} $corner]
 foreach lib $::env($kit_libs) { read_liberty -corner $corner $lib }
 read_liberty -corner $corner $::env(PARTITION_LIB)
 
+# Port budgets count from the mean arrival at this session's own corner.
 read_spef $::env(SPEF)
-read_top_tree_sdc $::env(SDC)
+set ::clock_tree_built 1
+port_reference_corner $corner
+read_top_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 write_timing_model -library_name simd_array_$corner -cell_name simd_array $::env(OUT)
