@@ -238,3 +238,12 @@ fails here, and the drc, power grid, routing and gate-level checks were not
 run. Flat timing across both levels was not run. Only one placement was
 tried, so how much of the difference in the hops comes from the balance
 and how much from routing is unknown.
+
+Later
+-----
+
+The chains by clock net went into the flow, with the chains' ends moved
+to their ports and ``scan_en`` timed over the whole cycle in the layout;
+``runs/2026-12-21-top-scan-and-tree.rst`` has those runs and the release
+figures. On the release layout the balance step added 25 delay buffers:
+10 ahead of partitions, 12 ahead of clock gates and 3 ahead of leaves.
