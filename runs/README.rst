@@ -406,3 +406,21 @@ partitions' or the taps'.
      - not read
      - 0
      - 4,234
+   * - ``2026-12-21-release-1.0`` (``05e4854``, clean checkout, sign-off and release run)
+     - ``lane_pair``
+     - signed off, release run passed
+     - +64.3 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 3,648
+   * - ``2026-12-21-release-1.0`` (``05e4854``, clean checkout, sign-off and release run)
+     - ``simd_array``
+     - signed off, release run passed
+     - +21.0 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0 (2,051 edges over the adjusted capacity)
+     - 0
+     - 4,234
