@@ -91,7 +91,13 @@ views against flat timing failed on one port of the eight it times::
 
 The view gives ``axi_rvalid`` 7.7 ps less setup slack than flat timing at
 the slow corner, so it is the cautious side, but it lies outside the
-check's 5 ps and stands open. The cause was not traced. The first
+check's 5 ps and stands open. The top timed in a session of its own, with
+the partitions' Liberty, the same parasitics and the check's constraints,
+reads 1012.21 ps like flat timing, so the gap lies in the arc that the
+model writer put into the view: 73.46 ps at zero slews, against 65.78 ps
+(435.76 ps of data, 16.03 ps of setup, 386.01 ps of clock) on the timed
+path. Setting the hold uncertainty to zero in the view's session did not
+change the arc. What in the writer adds the 7.7 ps was not traced. The first
 attempt also stopped at the typical view, whose session has no slow corner
 for the port-budget rule of the layout stages; ``7cd4286`` takes the
 reference at the view's own corner.
