@@ -116,7 +116,8 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of ``a363f80``, with an empty home and a
-bare environment, passed in 739 s.
+bare environment, passed in 739 s, and on one of ``0f65a1d`` (the release
+documents) in 722 s.
 
 Following the README
 --------------------
