@@ -97,7 +97,15 @@ reads 1012.21 ps like flat timing, so the gap lies in the arc that the
 model writer put into the view: 73.46 ps at zero slews, against 65.78 ps
 (435.76 ps of data, 16.03 ps of setup, 386.01 ps of clock) on the timed
 path. Setting the hold uncertainty to zero in the view's session did not
-change the arc. What in the writer adds the 7.7 ps was not traced. The first
+change the arc. With no derating at all, in a session with only the
+clocks, the setup uncertainty and ``axi_rvalid``'s input delay, the
+layout tool's model writer gave 32.03 ps, while its own timer gave
+24.72 ps for the path and OpenROAD's ``write_timing_model`` on the final
+DEF gave 24.78 ps. The 7.3 ps therefore come from the layout tool's writer.
+OpenROAD's views were tried in its place: they leave the derating out,
+which the check (and the level above) expects in the arcs, and read 15 to
+41 ps optimistic against flat timing, so the hand-off keeps the layout
+tool's views, which err on the cautious side. The first
 attempt also stopped at the typical view, whose session has no slow corner
 for the port-budget rule of the layout stages; ``7cd4286`` takes the
 reference at the view's own corner.
