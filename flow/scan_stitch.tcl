@@ -2,8 +2,10 @@
 #
 # Flops of one clock are cut into chains of equal length by x, and each chain
 # runs north up the west half of its band and back south down the east half,
-# so that it starts and ends near its pins on the south edge. SDFH has only
-# QN, so every stage inverts the shifted data.
+# so that it starts and ends at the band's south end, where the partition's
+# scan pins lie. The top's ports lie on the hub's east edge instead: there
+# each chain ends on the flop nearest its scan_out port (scan_end_near_port).
+# SDFH has only QN, so every stage inverts the shifted data.
 #
 # With the order clock_net, a chain takes the flops of one clock net (one
 # clock gate's, or the ungated ones) in a row before the next, in the same

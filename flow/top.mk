@@ -59,7 +59,7 @@ $(TOP)/3_place.odb: $(TOP)/3_place.key
 
 # clock tree and timing repair at both corners
 $(TOP)/4_cts.key: $(TOP)/3_place.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(TOP_SDC) flow/simd_array/cts.tcl \
-                  flow/simd_array/report.tcl $(TOP_FLOW) FORCE
+                  flow/simd_array/insertion.tcl flow/simd_array/regions.tcl flow/simd_array/report.tcl $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.key
@@ -69,7 +69,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.key
 
 # global and detailed routing
 $(TOP)/5_route.key: $(TOP)/4_cts.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(TOP_SDC) flow/simd_array/route.tcl \
-                    flow/simd_array/report.tcl $(TOP_FLOW) FORCE
+                    flow/simd_array/regions.tcl flow/simd_array/report.tcl $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
 $(TOP)/5_route.odb: private override THREADS := $(ROUTE_THREADS)
@@ -80,7 +80,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.key
 
 # slew ECO on the routed database: drivers sized up, their nets routed again
 $(TOP)/5_eco.key: $(TOP)/5_route.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(TOP_SDC) flow/simd_array/eco.tcl \
-                  flow/simd_array/report.tcl $(TOP_FLOW) FORCE
+                  flow/simd_array/regions.tcl flow/simd_array/report.tcl $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
 $(TOP)/5_eco.odb: private override THREADS := $(ROUTE_THREADS)

@@ -21,34 +21,8 @@ foreach file [concat $::env(DEF) $::env(LEFS) $::env(LIBS) $::env(PARTITION_LIB)
 
 # Insertion delay: the partition view's max_clock_tree_path on clk, rise,
 # at the slew that the top gives the pin (linear between table points)
-proc insertion_table {lib} {
-  set text [read [set channel [open $lib]]]
-  close $channel
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-    fail "no max_clock_tree_path table in $lib"
-  }
-  set pattern [string map [list @template $template] {lu_table_template\(@template\)\s*\{[^\}]*?index_1\("([^"]+)"\)}]
-  if {![regexp $pattern $text -> index]} {
-    fail "no index of template $template in $lib"
-  }
-  set index [split [string map {" " ""} $index] ,]
-  set values [split [string map {" " ""} $values] ,]
-  if {[llength $index] != [llength $values] || [llength $index] < 2} { fail "unreadable insertion table in $lib" }
-  list $index $values
-}
-
-proc insertion_at {table slew} {
-  lassign $table index values
-  set last [expr {[llength $index] - 2}]
-  for {set i 0} {$i < $last && $slew > [lindex $index $i+1]} {incr i} {}
-  set x0 [lindex $index $i]
-  set x1 [lindex $index $i+1]
-  set y0 [lindex $values $i]
-  set y1 [lindex $values $i+1]
-  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
-
-set table [insertion_table $::env(PARTITION_LIB)]
+source flow/simd_array/insertion.tcl
+if {[catch {insertion_table $::env(PARTITION_LIB)} table]} { fail $table }
 
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib [concat $::env(LIBS) $::env(PARTITION_LIB)] { read_liberty $lib }

@@ -5,7 +5,8 @@ source flow/kit.tcl
 source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/simd_array/constraints.tcl
-source $::env(LAYOUT_HOOKS)
+source flow/simd_array/insertion.tcl
+source flow/simd_array/regions.tcl
 
 read_db $::env(PLACED)
 read_top_corners
@@ -81,26 +82,6 @@ proc clock_gate_of {pin} {
   return ""
 }
 
-proc insertion_table {lib} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  set arc {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
-  if {![regexp $arc $text -> template values]} { error "no max_clock_tree_path arc in $lib" }
-  set index_pattern [string map [list @template $template] {lu_table_template\(@template\)\s*\{[^\}]*?index_1\("([^"]+)"\)}]
-  if {![regexp $index_pattern $text -> index]} { error "no index for template $template in $lib" }
-  list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]
-}
-
-proc insertion_at {table slew} {
-  lassign $table index values
-  set last [expr {[llength $index] - 2}]
-  for {set i 0} {$i < $last && $slew > [lindex $index $i+1]} {incr i} {}
-  lassign [lrange $index $i $i+1] x0 x1
-  lassign [lrange $values $i $i+1] y0 y1
-  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
-
 # A new buffer goes where the load's driver stands: a partition's clock pin
 # lies inside its outline, and a buffer put there was legalized far away.
 proc driver_location {pin} {
@@ -159,6 +140,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
   set station_arrivals [lmap clock [dict values $port_registers] {get_property $clock arrival_max_rise}]
   set station_median [lindex [lsort -real $station_arrivals] [expr {[llength $station_arrivals] / 2}]]
   set early 0
+  set delay_buffers {}
   dict for {branch values} $branches {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     if {[lindex $branch 0] eq "partition"} {
@@ -167,10 +149,14 @@ for {set pass 0} {$pass < 12} {incr pass} {
     set load [dict get $loads $branch]
     insert_buffer -buffer_cell $clock_delay_cell -load_pins $load -buffer_name clock_delay -net_name clock_delay \
       -location [driver_location [lindex $load 0]]
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $load 0]] -filter "direction == output"]]
+    if {![string match clock_delay* [get_full_name $buffer]]} { error "clock balance: no delay buffer ahead of $branch" }
+    lappend delay_buffers [get_full_name $buffer]
     dict incr delayed [lindex $branch 0]
     incr early
   }
   if {!$early} break
+  join_regions "clock delay buffers" $delay_buffers
   detailed_placement
 }
 

@@ -7,7 +7,7 @@ source flow/kit.tcl
 source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/simd_array/constraints.tcl
-source $::env(LAYOUT_HOOKS)
+source flow/simd_array/regions.tcl
 
 read_db $::env(ROUTED)
 read_top_corners
@@ -114,6 +114,7 @@ foreach name $violators {
   lappend resized $inst_name
 }
 set resized [lsort -unique $resized]
+join_regions "ECO buffers" [lsearch -all -inline $resized eco_buffer*]
 
 # Legal placement, and the wires of every net that touches a changed or moved cell
 set block [ord::get_db_block]

@@ -64,11 +64,17 @@ drt::check_drc -box $strip -output_file $::env(OUT)_pins_drc.rpt -marker_name pi
 set notch 0
 set foreign 0
 set report [open $::env(OUT)_pins_drc.rpt]
-foreach line [split [read $report] \n] {
+set text [read $report]
+close $report
+foreach line [split $text \n] {
   if {![regexp {^\s*srcs:} $line]} continue
   if {[string match "*obstruction*" $line]} { incr notch } else { incr foreign }
 }
-close $report
+# Every marker names its sources; one that doesn't can't be judged.
+set markers [regexp -all -line {^\s*violation type:} $text]
+if {$markers != $notch + $foreign} {
+  error "final: the pin strip report has $markers markers, of which [expr {$notch + $foreign}] name their sources"
+}
 puts "final: [llength $drawn] pins drawn to the outline; pin strip markers: $notch against the notch, $foreign against other nets"
 if {$foreign} { error "final: the pins drawn to the outline break a rule against another net" }
 

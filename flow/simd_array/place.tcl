@@ -6,7 +6,6 @@ source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/scan_stitch.tcl
 source flow/simd_array/constraints.tcl
-source $::env(LAYOUT_HOOKS)
 
 read_db $::env(GRID)
 read_kit_timing

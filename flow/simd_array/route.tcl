@@ -5,7 +5,7 @@ source flow/kit.tcl
 source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/simd_array/constraints.tcl
-source $::env(LAYOUT_HOOKS)
+source flow/simd_array/regions.tcl
 
 read_db $::env(TREE)
 read_top_corners
@@ -42,6 +42,7 @@ set_dont_use [get_lib_cells $hold_cells]
 set clock_ports [lmap port [get_ports {clk hclk}] {get_full_name $port}]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set port_buffers 0
+set input_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
@@ -54,9 +55,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set location [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
   insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer \
     -location $location
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} { error "input buffers: [$bterm getName] drives [llength $loads] pins after its buffer" }
+  lappend input_buffers [[[lindex $loads 0] getInst] getName]
   incr port_buffers
 }
 puts "input buffers: $port_buffers"
+join_regions "input buffers" $input_buffers
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)_congestion_repaired.rpt
