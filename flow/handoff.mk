@@ -5,7 +5,8 @@ HANDOFF := build/handoff
 LP_SIGNOFF := build/signoff/lane_pair
 TOP_SIGNOFF := build/signoff/simd_array
 
-.PHONY: handoff handoff-files handoff-abstracts handoff-liberty top-views handoff-abstract-bad handoff-liberty-bad
+.PHONY: handoff handoff-files handoff-abstracts handoff-liberty top-views handoff-abstract-bad handoff-liberty-bad \
+        handoff-side-arcs
 
 top-views: $(TOP)/simd_array_ss.lib $(TOP)/simd_array_tt.lib $(TOP)/simd_array_ff.lib $(TOP)/simd_array.lef
 
@@ -152,6 +153,16 @@ handoff-liberty-bad: $(CHECKS_HANDOFF)/liberty_flat.txt $(HANDOFF)/simd_array/si
 	  grep -E '^(PASS|FAIL)' $(CHECKS_HANDOFF)/liberty_bad.log; echo "liberty arcs passed a view with op_valid's arcs scaled"; exit 1; fi
 	@grep -E '^FAIL' $(CHECKS_HANDOFF)/liberty_bad.log
 	@echo "liberty arcs refused the slow view with op_valid's arcs scaled, as it must"
+
+# Where the slow view departs from the timer on one input port: the model's
+# setup arc against the timer's, as built and with the side inputs of the
+# worst paths' gates turned off (a probe; it judges nothing)
+SIDE_ARCS_PORT := axi_rvalid
+handoff-side-arcs: $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(LP)/lane_pair_ss.lib scripts/view_side_arcs.tcl
+	@mkdir -p $(CHECKS_HANDOFF)
+	FINAL=$(TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef PARTITION_LIB=$(LP)/lane_pair_ss.lib \
+	  PORT=$(SIDE_ARCS_PORT) OUT=$(CHECKS_HANDOFF)/side_arcs $(call layout,scripts/view_side_arcs.tcl,$(CHECKS_HANDOFF)/side_arcs.log)
+	@grep -E '^side arcs: [a-z ]+: ' $(CHECKS_HANDOFF)/side_arcs.log
 
 # Every view present and checked, then the flat timing reports. The layout's
 # final stages are taken as make signoff left them. Their keys hold the
