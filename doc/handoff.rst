@@ -142,8 +142,9 @@ Checks
 
 ``make handoff`` runs these after collecting the files. Each was seen to
 fail on a bad input, and the last three have a ``-bad`` target that builds
-one from the real view. The figures quoted here are from the run at
-``f8176cc`` in ``runs/2026-12-21-handoff-and-flat-timing.rst``.
+one from the real view. Every step runs even when an earlier one fails,
+and ``make handoff`` then fails. The figures quoted here are from the run
+at ``c694c0d`` in ``runs/2026-12-21-input-buffers.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +178,16 @@ clocks, the specification's uncertainty and sign-off's derating, and
 without the port budgets, which would need the registers inside the
 netlist. Its slacks are therefore not the sign-off figures, and the hold
 slacks of inputs come out negative. The check compares the two sides only.
-The 5 ps tolerance is 0.45% of the core period. It covers the model's
-table lookup and the 3.0 ps by which the slow view's setup arc of
-``axi_rvalid`` reads short of the flat path (all other arcs agree within
-0.5 ps).
+The 5 ps tolerance is 0.45% of the core period, and covers the model's
+table lookup. At ``c694c0d`` every slack but three agrees within 1.1 ps;
+the three are ``axi_rvalid``'s setup at each corner, which the views give
+7.1 to 9.2 ps less slack than flat timing, so the check fails and stands in
+``signoff/pending``. The model writer lets the arcs of a gate's other
+inputs into the port's arc (here ``axi_rready``'s, where it meets
+``axi_rvalid`` in an AND); ``make handoff-side-arcs``
+(``scripts/view_side_arcs.tcl``) shows it: with those arcs turned off the
+model's arc equals the timer's. The views err on the cautious side there
+(``runs/2026-12-21-input-buffers.rst``).
 
 The sign-off command's own abstract check serves drawn cells on the
 sky130 and IHP kits only. On ASAP7 it stops with "asap7 has no deck for

@@ -177,7 +177,9 @@ handoff:
 	@for key in $(LP)/6_final.key $(TOP)/6_final.key; do \
 	  built=$$(tail -n 1 $$key | awk '{print $$NF}'); \
 	  test "$$built" = "$(THREADS)" || { echo "handoff: $$key was built with THREADS=$$built; run make handoff THREADS=$$built"; exit 1; }; done
-	$(MAKE) handoff-files
-	$(MAKE) handoff-abstracts
-	$(MAKE) handoff-liberty
-	$(MAKE) top-flat-timing
+	@status=0; \
+	$(MAKE) handoff-files || status=1; \
+	$(MAKE) handoff-abstracts || status=1; \
+	$(MAKE) handoff-liberty || status=1; \
+	$(MAKE) top-flat-timing || status=1; \
+	exit $$status
