@@ -424,3 +424,21 @@ partitions' or the taps'.
      - 0 (2,051 edges over the adjusted capacity)
      - 0
      - 4,234
+   * - ``2026-12-21-input-buffers`` (``c694c0d``, input buffers in the hub)
+     - ``simd_array``
+     - signed off (working build)
+     - +31.6 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0 (2,118 edges over the adjusted capacity)
+     - 0
+     - 4,232
+   * - ``2026-12-21-input-buffers`` (hold repair with a setup margin of 35 ps, not taken)
+     - ``simd_array``
+     - final GDS; drc failed at sign-off (M3.S.6), boundary skew -48.5 ps
+     - +40.8 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - not read
+     - 0
+     - 4,212
