@@ -442,3 +442,21 @@ partitions' or the taps'.
      - not read
      - 0
      - 4,212
+   * - ``2026-12-21-release-1.0.1`` (``a96dee5``, clean checkout, sign-off and release run)
+     - ``lane_pair``
+     - signed off, release run passed
+     - +64.3 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 3,648
+   * - ``2026-12-21-release-1.0.1`` (``a96dee5``, clean checkout, sign-off and release run)
+     - ``simd_array``
+     - signed off, release run passed
+     - +31.6 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0 (2,118 edges over the adjusted capacity)
+     - 0
+     - 4,232
