@@ -116,6 +116,31 @@ foreach name $violators {
 set resized [lsort -unique $resized]
 join_regions "ECO buffers" [lsearch -all -inline $resized eco_buffer*]
 
+# Setup margin for flat timing
+#
+# Flat timing across both levels counts the port budgets from the mean clock
+# arrival over all registers, the partitions' among them, which stood 23.8 ps
+# after the top's own reference at c694c0d. A port path with 31.6 ps at the
+# top read 8.6 ps there. Paths under this margin at the top are sized up
+# here, in place (sizes and thresholds only, no new cells, no moves), so
+# that flat timing keeps the 15 ps aimed at.
+set eco_setup_margin 40
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap}
+set setup_sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} { error "eco: setup sizing added $name, which it may not" }
+  if {[dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  lappend resized $name
+  incr setup_sized
+}
+if {[llength [$block getInsts]] != [dict size $masters]} { error "eco: setup sizing changed the cell count" }
+set resized [lsort -unique $resized]
+puts [format "eco: %d cells sized for setup under %d ps" $setup_sized $eco_setup_margin]
+
 # Legal placement, and the wires of every net that touches a changed or moved cell
 set block [ord::get_db_block]
 set before {}
