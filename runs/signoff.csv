@@ -25,16 +25,16 @@ simd_array,bench_handover_cycles,1
 simd_array,bench_op_to_result_cycles,15
 simd_array,bench_workload_from_ns,1703.2
 simd_array,bench_workload_to_ns,20905.7
-simd_array,cell_area_um2,4232.25
+simd_array,cell_area_um2,4232.46
 simd_array,core_area_um2,128113
 simd_array,die_area_um2,128113
 simd_array,excepted_endpoints,500
 simd_array,exceptions,8
-simd_array,hold_slack_ns,0.008498
+simd_array,hold_slack_ns,0.009096
 simd_array,max_delays_ns,1.111
 simd_array,period_ns,1.111
-simd_array,power_mw,259.022
-simd_array,setup_slack_ns,0.031554
+simd_array,power_mw,259.024
+simd_array,setup_slack_ns,0.053005
 simd_array,synth_cells,16113
 simd_array,timed_endpoints,28044
-simd_array,wire_length_um,623393
+simd_array,wire_length_um,623703
