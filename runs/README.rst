@@ -460,3 +460,30 @@ partitions' or the taps'.
      - 0 (2,118 edges over the adjusted capacity)
      - 0
      - 4,232
+   * - ``2026-12-21-flat-margin`` (``a89b409``, the ECO sizes paths under 40 ps)
+     - ``simd_array``
+     - signed off (working build)
+     - +53.0 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0 (route stage of ``c694c0d``)
+     - 0
+     - 4,232
+   * - ``2026-12-21-release-1.0.2`` (``a89b409``, clean checkout, sign-off and release run)
+     - ``lane_pair``
+     - signed off, release run passed
+     - +64.3 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 3,648
+   * - ``2026-12-21-release-1.0.2`` (``a89b409``, clean checkout, sign-off and release run)
+     - ``simd_array``
+     - signed off, release run passed
+     - +53.0 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0 (2,118 edges over the adjusted capacity)
+     - 0
+     - 4,232
