@@ -47,12 +47,18 @@ proc model_arcs {file} {
   close $channel
   set pin [string first "pin(\"$::port\")" $text]
   if {$pin < 0} { error "side arcs: no pin $::port in $file" }
-  set setup [string first setup_rising $text $pin]
+  # The search stays inside the port's own pin group and its setup arc's
+  # timing group, so that another pin's arc is never taken for it.
+  set pin_end [string first "pin(" $text [expr {$pin + 1}]]
+  set pin_text [string range $text $pin [expr {$pin_end < 0 ? "end" : $pin_end - 1}]]
+  set setup [string first setup_rising $pin_text]
   if {$setup < 0} { error "side arcs: no setup arc on $::port in $file" }
+  set setup_end [string first "timing()" $pin_text $setup]
+  set arc_text [string range $pin_text $setup [expr {$setup_end < 0 ? "end" : $setup_end - 1}]]
   lmap table {rise_constraint fall_constraint} {
-    set start [string first $table $text $setup]
-    if {![regexp {values\(\"([-0-9.]+)} [string range $text $start [expr {$start + 300}]] -> value]} {
-      error "side arcs: no $table of $::port in $file"
+    set pattern [string map [list @table $table] {@table\(\w+\)\s*\{\s*values\("([-0-9.]+)}]
+    if {![regexp $pattern $arc_text -> value]} {
+      error "side arcs: no $table in the setup arc of $::port in $file"
     }
     set value
   }
