@@ -6,7 +6,7 @@ LP_SIGNOFF := build/signoff/lane_pair
 TOP_SIGNOFF := build/signoff/simd_array
 
 .PHONY: handoff handoff-files handoff-abstracts handoff-liberty top-views handoff-abstract-bad handoff-liberty-bad \
-        handoff-side-arcs
+        handoff-liberty-writer handoff-side-arcs
 
 top-views: $(TOP)/simd_array_ss.lib $(TOP)/simd_array_tt.lib $(TOP)/simd_array_ff.lib $(TOP)/simd_array.lef
 
@@ -23,7 +23,8 @@ $(TOP)/views.sdc: constraints/simd_array.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 TOP_VIEW_INPUTS := $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP)/views.sdc constraints/simd_array_crossings.sdc \
-  flow/simd_array/views.tcl flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_COMMON) flow/handoff.mk
+  flow/simd_array/views.tcl flow/view_constraints.tcl flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_COMMON) \
+  flow/handoff.mk
 TOP_VIEW_RUN = FINAL=$(TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef SDC=$(TOP)/views.sdc
 
 $(TOP)/views_ss.key: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_ss.lib FORCE
@@ -153,6 +154,24 @@ handoff-liberty-bad: $(CHECKS_HANDOFF)/liberty_flat.txt $(HANDOFF)/simd_array/si
 	  grep -E '^(PASS|FAIL)' $(CHECKS_HANDOFF)/liberty_bad.log; echo "liberty arcs passed a view with op_valid's arcs scaled"; exit 1; fi
 	@grep -E '^FAIL' $(CHECKS_HANDOFF)/liberty_bad.log
 	@echo "liberty arcs refused the slow view with op_valid's arcs scaled, as it must"
+
+# The model writer's own views, without the input tables from the timer
+# (VIEW_TABLES=writer): the check must refuse them, on axi_rvalid's side arcs
+# and on scan_in[23] at its second slew. Not part of make handoff.
+WRITER_VIEWS := $(CHECKS_HANDOFF)/writer_views
+handoff-liberty-writer: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_ss.lib $(LP)/lane_pair_tt.lib $(LP)/lane_pair_ff.lib \
+                        $(CHECKS_HANDOFF)/liberty_flat.txt $(HANDOFF)/simd_array/simd_array.lef $(HANDOFF)/simd_array/simd_array.v
+	@mkdir -p $(WRITER_VIEWS)
+	for view in slow:ss typical:tt fast:ff; do corner=$${view%:*}; suffix=$${view#*:}; \
+	  $(TOP_VIEW_RUN) VIEW_TABLES=writer CORNER=$$corner PARTITION_LIB=$(LP)/lane_pair_$$suffix.lib \
+	    OUT=$(WRITER_VIEWS)/simd_array_$$suffix.lib $(call layout,flow/simd_array/views.tcl,$(WRITER_VIEWS)/views_$$suffix.log) || exit 1; \
+	  grep -q '^view constraints: the model writer' $(WRITER_VIEWS)/views_$$suffix.log || \
+	    { echo "handoff-liberty-writer: the $$corner view was not left as written"; exit 1; }; done
+	@if $(LIBERTY_VIEW_RUN) VIEWS="$(call LIBERTY_VIEWS,$(WRITER_VIEWS))" OUT=$(CHECKS_HANDOFF)/liberty_arcs_writer.txt \
+	    $(call layout,scripts/liberty_arcs.tcl,$(CHECKS_HANDOFF)/liberty_writer.log); then \
+	  grep -E '^(PASS|FAIL)' $(CHECKS_HANDOFF)/liberty_writer.log; echo "liberty arcs passed the model writer's own views"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS_HANDOFF)/liberty_writer.log
+	@echo "liberty arcs refused the model writer's own views, as it must"
 
 # Where the slow view departs from the timer on one input port: the model's
 # setup arc against the timer's, as built and with the side inputs of the

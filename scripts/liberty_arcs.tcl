@@ -6,12 +6,15 @@ source flow/simd_array/flat_design.tcl
 set side $::env(SIDE)
 set corners $::env(CORNERS)
 
-# One port of each interface and direction, with its clock
+# One port of each interface and direction, with its clock, and the scan
+# input with the longest wire from its pin (32 fF), on which a setup table's
+# data slew counts most
 set ports {
   op_valid clk
   op_data[0] clk
   axi_rvalid clk
   ahb_hwdata[0] hclk
+  scan_in[23] clk
   op_ready clk
   res_valid clk
   axi_wdata[0] clk
@@ -48,12 +51,24 @@ proc port_slack {port corner delay} {
   return [format %.2f [get_property [lindex $paths 0] slack]]
 }
 
+# Input ports are timed at two slews at their pins, so that the views'
+# tables are read at their first data slew and inside the table; outputs at
+# the one.
+set input_slews {0 160}
+
 proc measure {ports corners} {
   set slacks {}
-  foreach {port clock} $ports {
-    foreach corner $corners {
-      foreach delay {max min} {
-        dict set slacks "$port $corner $delay" [port_slack $port $corner $delay]
+  foreach slew $::input_slews {
+    set inputs [lmap {port clock} $ports {
+      expr {[get_property [get_ports $port] direction] eq "input" ? $port : [continue]}
+    }]
+    set_input_transition $slew [get_ports $inputs]
+    foreach {port clock} $ports {
+      if {$port ni $inputs && $slew != [lindex $::input_slews 0]} continue
+      foreach corner $corners {
+        foreach delay {max min} {
+          dict set slacks "$port $corner $delay $slew" [port_slack $port $corner $delay]
+        }
       }
     }
   }
@@ -107,15 +122,15 @@ set view [measure $ports $corners]
 set flat {}
 set file [open $::env(FLAT)]
 while {[gets $file line] >= 0} {
-  if {[llength $line] != 4} { error "liberty arcs: unreadable line in $::env(FLAT): $line" }
-  dict set flat [join [lrange $line 0 2]] [lindex $line 3]
+  if {[llength $line] != 5} { error "liberty arcs: unreadable line in $::env(FLAT): $line" }
+  dict set flat [join [lrange $line 0 3]] [lindex $line 4]
 }
 close $file
 
 set tolerance $::env(TOLERANCE)
 set failed 0
 set out [open $::env(OUT) w]
-puts $out "port corner delay flat_ps view_ps difference_ps"
+puts $out "port corner delay slew_ps flat_ps view_ps difference_ps"
 dict for {key slack} $view {
   set reference [expr {[dict exists $flat $key] ? [dict get $flat $key] : "none"}]
   if {$slack eq "none" || $reference eq "none"} {

@@ -74,3 +74,17 @@ if {[info exists ::env(ABSTRACT)]} {
   file delete $unclipped
   puts "abstract: obstructions of $layers layers drawn as the L"
 }
+
+# The input ports' setup and hold tables from the timer (flow/view_constraints.tcl
+# gives the reason). rst_n keeps the model writer's: its one path is bounded
+# by a maximum delay that leaves clock latency out
+# (constraints/simd_array_crossings.sdc), which no setup arc can carry.
+# VIEW_TABLES=writer leaves the writer's tables, for the check's bad input
+# (make handoff-liberty-writer) only.
+source flow/view_constraints.tcl
+if {[info exists ::env(VIEW_TABLES)] && $::env(VIEW_TABLES) eq "writer"} {
+  puts "view constraints: the model writer's tables are left as written"
+} else {
+  view_constraints::rewrite $::env(OUT) {rst_n}
+}
+
