@@ -131,7 +131,8 @@ LIBERTY_VIEW_RUN = SIDE=view CORNERS="$(LIBERTY_CORNERS)" TECH_LEF=$(TECH_LEF) A
   NETLIST=$(HANDOFF)/simd_array/simd_array.v FLAT=$(CHECKS_HANDOFF)/liberty_flat.txt TOLERANCE=$(LIBERTY_TOLERANCE_PS)
 
 $(CHECKS_HANDOFF)/liberty_flat.txt: $(TOP_SIGNOFF)/layout/final.v $(LP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics/SS.spef \
-                                    $(LP_SIGNOFF)/parasitics/SS.spef scripts/liberty_arcs.tcl flow/simd_array/flat_design.tcl
+                                    $(LP_SIGNOFF)/parasitics/SS.spef scripts/liberty_arcs.tcl flow/simd_array/flat_design.tcl \
+                                    constraints/simd_array.sdc
 	@mkdir -p $(@D)
 	SIDE=flat CORNERS="$(LIBERTY_CORNERS)" TOP_RUN=$(TOP_SIGNOFF) PARTITION_RUN=$(LP_SIGNOFF) OUT=$@ \
 	  $(call layout,scripts/liberty_arcs.tcl,$(CHECKS_HANDOFF)/liberty_flat.log)
@@ -177,7 +178,7 @@ handoff-liberty-writer: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_ss.lib $(LP)/lane_pai
 # setup arc against the timer's, as built and with the side inputs of the
 # worst paths' gates turned off (a probe; it judges nothing)
 SIDE_ARCS_PORT := axi_rvalid
-handoff-side-arcs: $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(LP)/lane_pair_ss.lib scripts/view_side_arcs.tcl
+handoff-side-arcs: $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(LP)/lane_pair_ss.lib scripts/view_side_arcs.tcl constraints/simd_array.sdc
 	@mkdir -p $(CHECKS_HANDOFF)
 	FINAL=$(TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef PARTITION_LIB=$(LP)/lane_pair_ss.lib \
 	  PORT=$(SIDE_ARCS_PORT) OUT=$(CHECKS_HANDOFF)/side_arcs $(call layout,scripts/view_side_arcs.tcl,$(CHECKS_HANDOFF)/side_arcs.log)

@@ -21,17 +21,30 @@ set ports {
   ahb_hrdata[0] hclk
 }
 
+# The lines of the top's constraints that begin with one of $commands, run
+# here: the clocks, their uncertainty and the derating, as sign-off reads them
+proc top_sdc_lines {commands} {
+  set file [open constraints/simd_array.sdc]
+  set ran {}
+  foreach line [split [read $file] \n] {
+    set command [lindex [split [string trim $line]] 0]
+    if {$command in $commands} {
+      uplevel #0 $line
+      dict incr ran $command
+    }
+  }
+  close $file
+  foreach command $commands {
+    if {![dict exists $ran $command]} { error "liberty arcs: no $command in constraints/simd_array.sdc" }
+  }
+}
+
 # The views' own constraints, less the port budgets and drivers: propagated
 # clocks, each port at time 0 of its clock, and sign-off's derating, which
 # the level above puts on the views' delays as on any cell's
 proc constrain_ports {ports} {
-  create_clock -name clk -period 1111 [get_ports clk]
-  create_clock -name hclk -period 2222 [get_ports hclk]
-  set_clock_uncertainty -setup 33 [all_clocks]
-  set_clock_uncertainty -hold 8 [all_clocks]
+  top_sdc_lines {create_clock set_clock_uncertainty set_timing_derate}
   set_propagated_clock [all_clocks]
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
   foreach {port clock} $ports {
     if {[get_property [get_ports $port] direction] eq "input"} {
       set_input_delay 0 -clock $clock [get_ports $port]

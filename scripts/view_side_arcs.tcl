@@ -15,7 +15,6 @@ foreach name {FINAL SPEF LIBS_SS PARTITION_LIB PORT OUT} {
   if {![info exists ::env($name)]} { error "side arcs: no $name given" }
 }
 set port $::env(PORT)
-set period 1111
 file mkdir $::env(OUT)
 
 read_db $::env(FINAL)
@@ -23,8 +22,14 @@ define_corners slow
 foreach lib $::env(LIBS_SS) { read_liberty -corner slow $lib }
 read_liberty -corner slow $::env(PARTITION_LIB)
 read_spef $::env(SPEF)
-create_clock -name clk -period $period [get_ports clk]
-create_clock -name hclk -period [expr {2 * $period}] [get_ports hclk]
+# The clocks as the top's constraints define them
+set sdc [open constraints/simd_array.sdc]
+foreach line [split [read $sdc] \n] {
+  if {[regexp {^\s*create_clock\s} $line]} { eval $line }
+}
+close $sdc
+if {[llength [all_clocks]] == 0} { error "side arcs: no clock in constraints/simd_array.sdc" }
+set period [get_property [get_clocks clk] period]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [get_ports $port]
 

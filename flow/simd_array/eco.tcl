@@ -123,8 +123,8 @@ join_regions "ECO buffers" [lsearch -all -inline $resized eco_buffer*]
 # after the top's own reference at c694c0d. A port path with 31.6 ps at the
 # top read 8.6 ps there. Paths under this margin at the top are sized up
 # here, in place (sizes and thresholds only, no new cells, no moves), so
-# that flat timing keeps the 15 ps aimed at.
-set eco_setup_margin 40
+# that flat timing keeps the 15 ps aimed at. The margin is eco_setup_margin
+# in flow/simd_array/settings.tcl.
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
@@ -142,7 +142,6 @@ set resized [lsort -unique $resized]
 puts [format "eco: %d cells sized for setup under %d ps" $setup_sized $eco_setup_margin]
 
 # Legal placement, and the wires of every net that touches a changed or moved cell
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 global_route -start_incremental

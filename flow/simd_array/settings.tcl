@@ -58,6 +58,10 @@ set clock_balance_tolerance 30
 set partition_balance_tolerance 15
 set hold_margin 10
 set routed_setup_margin 20
+# The routed ECO sizes, in place, every path under this setup slack
+# (flow/simd_array/eco.tcl): flat timing counts port budgets from a reference
+# 23.8 ps after the top's own (c694c0d), and aims at 15 ps.
+set eco_setup_margin 40
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
