@@ -131,11 +131,46 @@ top's output paths read 10 to 31 ps more slack through the views than in
 flat timing (a trial recorded in
 ``runs/2026-12-21-handoff-and-flat-timing.rst``).
 
+The model writer's own setup tables at the top's inputs depart from the
+timer that signs the top off, in two ways (``runs/2026-12-21-view-tables.rst``):
+
+- At a data slew of 0 some ports' arcs read over the timer's: ``axi_rvalid``,
+  ``axi_wready`` and ``axi_awready`` by 8 to 13 ps, four ``ahb_hwdata`` bits
+  by 2 to 4 ps, ``op_valid`` by 1.3 ps. On ``axi_rvalid`` the cause is
+  shown: the writer lets the arcs of a gate's other inputs into the port's
+  arc, here a register's output meeting the port at an AND. ``make
+  handoff-side-arcs`` (``scripts/view_side_arcs.tcl``) prints the model's
+  arc against the timer's, as built and with those arcs turned off, when
+  the two agree.
+- Its setup figures grow less with the data slew at the pin than the
+  timer's, where a long wire runs from the pin to the first cell. At
+  ``scan_in[23]``, whose pin wire holds 32 fF, the writer's table is 15 ps
+  under the timer's at a slew of 316 ps, so that the view gave more slack
+  than flat timing: the unsafe side. The timer's wire delay there rises
+  from 38 ps at a step to 55 ps at 316 ps, which is the step response's
+  0.69 of the Elmore delay rising towards the whole of it.
+
+Its hold tables agree with the timer's to 0.33 ps at every slew, and the
+partition's views agree with the partition's timer to 0.04 ps everywhere.
+
+So at the top, ``flow/view_constraints.tcl`` fills every setup and hold
+table of every input port again from the timer of the same session, after
+the model is written: for each of the table's clock and data slews, the
+worst path from the port to the registers of the arc's clock, launched at
+time 0 of that clock, without uncertainty and with sign-off's derating.
+A setup figure is the period less the worst setup slack, a hold figure the
+negative of the worst hold slack. ``rst_n`` keeps the writer's tables,
+because its one path is bounded by a maximum delay that leaves the clock
+latency out, which no setup arc can carry. The outputs' arcs are the
+writer's, and agree with the timer's within 1.1 ps. Each view says so in
+a comment below its first line.
+
 The SRAM has a typical Liberty only, which every corner reads, with the
 partition's own derating of 10% on it. Any figure from these views on a
 path that reaches an SRAM, also through the partition's views inside the
-top's, is an estimate. The eight ports of the Liberty check below start or
-end at registers of the hub, so its figures are not.
+top's, is an estimate. The nine ports of the Liberty check below start or
+end at registers, of the hub or (``scan_in[23]``) the first scan flop of a
+partition, and none reaches an SRAM, so its figures are not.
 
 Checks
 ------
@@ -144,7 +179,7 @@ Checks
 fail on a bad input, and the last three have a ``-bad`` target that builds
 one from the real view. Every step runs even when an earlier one fails,
 and ``make handoff`` then fails. The figures quoted here are from the run
-at ``c694c0d`` in ``runs/2026-12-21-input-buffers.rst``.
+named with each.
 
 .. list-table::
    :header-rows: 1
@@ -164,11 +199,14 @@ at ``c694c0d`` in ``runs/2026-12-21-input-buffers.rst``.
      - ``handoff-abstract-bad``: the top's abstract with its obstructions
        over the bounding box
    * - top's Liberty (``handoff-liberty``, ``scripts/liberty_arcs.tcl``)
-     - the worst setup and hold slack of eight ports' paths (op link, AXI
-       and AHB, in and out) at all three corners, through the views and
-       through the flat netlists of both levels, agree within 5 ps
+     - the worst setup and hold slack of nine ports' paths (op link, AXI
+       and AHB, in and out, and ``scan_in[23]``) at all three corners,
+       inputs at a slew of 0 and of 160 ps at the pin, through the views
+       and through the flat netlists of both levels: 84 slacks, which
+       agree within 5 ps
      - ``handoff-liberty-bad``: the slow view with ``op_valid``'s tables
-       scaled by 1.5
+       scaled by 1.5; ``handoff-liberty-writer``: the model writer's own
+       views, without the tables from the timer (9 of 84 slacks fail)
    * - flat timing (``top-flat-timing``)
      - no setup or hold miss in either mode at the slow and fast corners
      - ``top-flat-timing-bad``: the core clock cut to 700 ps
@@ -179,15 +217,11 @@ without the port budgets, which would need the registers inside the
 netlist. Its slacks are therefore not the sign-off figures, and the hold
 slacks of inputs come out negative. The check compares the two sides only.
 The 5 ps tolerance is 0.45% of the core period, and covers the model's
-table lookup. At ``c694c0d`` every slack but three agrees within 1.1 ps;
-the three are ``axi_rvalid``'s setup at each corner, which the views give
-7.1 to 9.2 ps less slack than flat timing, so the check fails and stands in
-``signoff/pending``. The model writer lets the arcs of a gate's other
-inputs into the port's arc (here ``axi_rready``'s, where it meets
-``axi_rvalid`` in an AND); ``make handoff-side-arcs``
-(``scripts/view_side_arcs.tcl``) shows it: with those arcs turned off the
-model's arc equals the timer's. The views err on the cautious side there
-(``runs/2026-12-21-input-buffers.rst``).
+table lookup. With the inputs' tables from the timer, all 84 slacks agree
+within 0.53 ps. The model writer's own views fail on 9: ``axi_rvalid``'s
+setup, 7.1 to 13.2 ps less slack than flat timing at both slews and every
+corner, and ``scan_in[23]``'s setup at 160 ps, 13.6 to 14.0 ps more
+(``runs/2026-12-21-view-tables.rst``).
 
 The sign-off command's own abstract check serves drawn cells on the
 sky130 and IHP kits only. On ASAP7 it stops with "asap7 has no deck for
