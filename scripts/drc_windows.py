@@ -1,0 +1,90 @@
+"""Which of the die's windows the sign-off command's drc check ran on, over
+one or more of its runs.
+
+The drc check runs its deck on a sample of the die's windows a run (--seed
+draws another sample), and leaves one clipped GDS of each in
+build/signoff/NAME/drc/. This reads those clips, finds each one's window
+from its shapes, and prints how many distinct windows each run covered and
+all runs together. A probe for the records; it judges nothing.
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff/simd_array build/signoff/drc_seed1 ...
+
+The die's windows are taken as a grid of ceil(width / 10 um) by
+ceil(height / 10 um) over the bounding box, which must give the count the
+run's report names ("ran on N of the die's M windows"). A clip's window is
+the one holding the centre of the box round those of its layers that were
+cut to about a window (under 15 um a side); layers that run past it are the
+die's boundary and shapes that stand across the clip.
+"""
+
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+
+def report_windows(run):
+    with open(os.path.join(run, "report.json")) as handle:
+        report = json.load(handle)
+    check = report["checks"].get("drc")
+    if check is None:
+        sys.exit(f"drc windows: {run} has no drc check in its report")
+    for note in check.get("notes", []):
+        found = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if found:
+            return int(found.group(1)), int(found.group(2))
+    sys.exit(f"drc windows: no window count among the drc notes of {run}")
+
+
+def window_of(layout, path, grid):
+    top = layout.top_cell()
+    die = top.dbbox()
+    box = None
+    for layer in layout.layer_indexes():
+        shapes = top.dbbox_per_layer(layer)
+        if shapes.empty() or shapes.width() > 15 or shapes.height() > 15:
+            continue
+        box = shapes if box is None else box + shapes
+    if box is None:
+        sys.exit(f"drc windows: no layer of {path} is cut to a window")
+    columns, rows = grid
+    pitch_x, pitch_y = die.width() / columns, die.height() / rows
+    centre = box.center()
+    return int((centre.x - die.left) // pitch_x), int((centre.y - die.bottom) // pitch_y)
+
+
+def main(runs):
+    if not runs:
+        sys.exit("drc windows: name one or more sign-off run folders")
+    covered = {}
+    total = None
+    for run in runs:
+        sampled, windows = report_windows(run)
+        clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if len(clips) != sampled:
+            sys.exit(f"drc windows: {run} names {sampled} windows but holds {len(clips)} clips")
+        cells = set()
+        for clip in clips:
+            layout = db.Layout()
+            layout.read(clip)
+            die = layout.top_cell().dbbox()
+            grid = (math.ceil(round(die.width(), 3) / 10), math.ceil(round(die.height(), 3) / 10))
+            if grid[0] * grid[1] != windows:
+                sys.exit(f"drc windows: a grid of {grid[0]} x {grid[1]} is not the {windows} windows of {run}")
+            column, row = window_of(layout, clip, grid)
+            cells.add((column, row))
+        if total is not None and total != windows:
+            sys.exit(f"drc windows: {run} has {windows} windows, another run {total}")
+        total = windows
+        covered[run] = cells
+        print(f"drc windows: {run}: {sampled} clips, {len(cells)} distinct windows")
+    union = set().union(*covered.values())
+    print(f"drc windows: all {len(runs)} runs: {len(union)} distinct windows of {total} ({100 * len(union) / total:.1f}%)")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
