@@ -487,3 +487,30 @@ partitions' or the taps'.
      - 0 (2,118 edges over the adjusted capacity)
      - 0
      - 4,232
+   * - ``2026-12-21-view-tables`` (``c431317``, working build of ``a89b409``'s layout, the top's views again)
+     - ``simd_array``
+     - views and hand-off; layout as release 1.0.2
+     - +53.0 (sign-off of release 1.0.2)
+     - 0
+     - +9.1 (sign-off of release 1.0.2)
+     - 0 (route stage of ``c694c0d``)
+     - 0
+     - 4,232
+   * - ``2026-12-21-release-1.0.3`` (``4fb79f7``, clean checkout, sign-off; release run at ``90e7ef5``)
+     - ``lane_pair``
+     - signed off, release run passed
+     - +64.3 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 3,648
+   * - ``2026-12-21-release-1.0.3`` (``4fb79f7``, clean checkout, sign-off; release run at ``90e7ef5``)
+     - ``simd_array``
+     - signed off, release run passed
+     - +53.0 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0 (2,118 edges over the adjusted capacity)
+     - 0
+     - 4,232

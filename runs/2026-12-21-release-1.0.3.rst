@@ -1,0 +1,94 @@
+Release 1.0.3: sign-off and hand-off from a clean checkout
+==========================================================
+
+Commit ``4fb79f7`` was cloned into an empty folder, with an empty build
+folder and an empty home, and built and judged with ``make signoff
+SIGNOFF_ARGS=--record``. The run took 3,314 s (55.2 minutes), with the
+working build's top layout and one drc draw beside it: both levels from RTL
+to GDS, the sign-off command at each level, flat timing across both levels
+and the project's own checks. Every step passed::
+
+    SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS simd_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat func: pass
+    flat shift: pass
+    PASS scan shift: 8 chains, 542 to 543 flops
+    PASS scan shift: 74 chains, 268 to 603 flops
+    PASS reset-x simd_array: 10 control outputs known from cycle 2 to 317
+    PASS reset-x lane_pair: 2 control outputs known from cycle 3 to 317
+    PASS latency-netlist: broadcast 5 cycles (bound 6, all 16 lanes in one cycle), reduction 6 cycles (bound 8), on build/simd_array/6_final.v
+    PASS slvt-share: SLVT 0.88% of the array's cells, and each level within 32%
+    PASS ir-split: partition 0.301% (share 0.6%), top 1.181% (share 2.4%), sum 1.482% (limit 3.0%)
+    PASS port-skew boundary: neighbor hops and station paths within the specification's 50.0 ps
+
+``--record`` left ``runs/signoff.csv`` unchanged: every figure equals
+release 1.0.2's. The final DEF, netlist and GDS of both levels are the same
+files as release 1.0.2's (sha256 of the top's DEF ``3ad30f1adfb8``, netlist
+``5dea4e4dbc29``, GDS ``289285bcee99``; the partition's GDS
+``ebbc2e39b467``). The changes since ``a89b409`` that reach a stage (the
+ECO's margin moved into ``flow/simd_array/settings.tcl``, one ``set block``
+fewer in ``flow/simd_array/eco.tcl``) re-ran the whole top and gave the
+same files; so did the working build's own run of the top at ``4fb79f7``
+(604 s).
+
+Release runs and hand-off
+-------------------------
+
+The checkout was then brought to ``90e7ef5``: documents, records,
+``signoff/pending`` and ``scripts/drc_windows.py``, none an input of a
+stage. On it, ``make handoff`` passed every step (73 s)::
+
+    PASS handoff: 18 files in build/handoff
+    PASS abstract lane_pair: pins equal to the design's and on the outline's edge, obstructions cover the die
+    PASS abstract simd_array: pins equal to the design's and on the notch's edge, obstructions cover the die
+    PASS liberty arcs: 84 slacks within 5 ps of flat timing, the largest difference 0.53 ps
+    flat func: pass
+    flat shift: pass
+
+Its views are the same files as the working build's of
+``runs/2026-12-21-view-tables.rst``. The bad-input targets, on the same
+checkout: ``handoff-abstract-bad`` refused the top's abstract with the
+notch obstructed; ``handoff-liberty-bad`` refused the slow view with
+``op_valid``'s tables scaled by 1.5; ``handoff-liberty-writer`` refused the
+model writer's own views on 9 of 84 slacks; ``top-flat-timing-bad`` failed
+at both corners with the core clock cut to 700 ps (-379.1 ps of setup at
+the slow corner, -127.9 ps at the fast). ``make handoff-side-arcs`` printed
++8.75 and +12.71 ps as built and 0.00 with the side arcs off.
+
+``signoff run signoff/NAME.toml --release`` ran at each level, each with
+its own ``--out``, side by side::
+
+    SIGNOFF PASS lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS simd_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They took 1,027 s and 1,677 s. Both passed the ``record`` check. The
+release bars found nothing open: ``signoff/pending`` holds one row, of the
+project's own (the abstract check, which the sign-off command has no
+``lef`` check for at a block).
+
+Drc draws
+---------
+
+The drc check runs the kit's deck on a draw of 265 of the top's 1,325
+windows of about 10 um; ``--seed`` draws others. On this layout (the same
+GDS file in each case) these draws have passed: the release runs' own
+(default seed, at release 1.0.2 and again here), ``--seed`` 1 and 2 (at
+release 1.0.2), and ``--seed`` 3, 4 and 5 on the working build
+(``signoff run signoff/simd_array.toml --only drc --seed N``)::
+
+    simd_array --seed 3: PASS  drc          3 of 3 items passed, 2062 s
+    DRC_SEEDS
+
+``scripts/drc_windows.py`` finds each clip's window from its shapes and
+counts the distinct windows. A draw repeats some windows, so 265 clips
+cover 241 to 250 distinct ones::
+
+    DRC_WINDOWS
+
+The remaining windows were not run.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``90e7ef5``, with an empty home and a bare
+environment, passed in 896 s, with both release runs beside it.
