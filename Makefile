@@ -23,7 +23,7 @@ TOP := build/simd_array
 FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: all signoff pictures lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
-        equivalence early signoff-design unit tools-present ci clean stage-figures \
+        equivalence early signoff-design unit test-flow tools-present ci clean stage-figures \
         stage-figures-compare stage-figures-bad FORCE
 
 all: lane_pair
@@ -137,15 +137,20 @@ unit:
 	@for test in $(UNIT_TESTS); do echo "unit test $$test"; bash tests/unit/$$test/run.sh || exit 1; done
 	bash tb/scripts/latency.sh
 
+# Tests of the flow's own scripts that need no build
+test-flow:
+	tclsh tests/flow/view_constraints_test.tcl
+
 # A tool that is missing stops the build before anything runs.
 tools-present:
-	@for tool in $(REQUIRED_TOOLS) openroad signoff python3; do \
+	@for tool in $(REQUIRED_TOOLS) openroad signoff python3 tclsh; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
 ci: tools-present
 	$(MAKE) signoff-design
 	$(MAKE) unit
+	$(MAKE) test-flow
 	$(MAKE) lane_pair
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -84,8 +84,13 @@ namespace eval view_constraints {
         if {$type ni {setup_rising hold_rising}} { error "view constraints: $pin has a $type arc, which is not handled" }
         set kind [dict get {setup_rising setup hold_rising hold} $type]
         if {![regexp {related_pin\s*:\s*"(\w+)"} $timing -> clock]} { error "view constraints: $pin has an arc without a related pin" }
-        foreach {whole edge_at template_at values_at} \
-            [regexp -all -indices -inline {(rise|fall)_constraint\((\w+)\)\s*\{\s*values\(([^;]*)\)\s*;} $timing] {
+        set matches [regexp -all -indices -inline {(rise|fall)_constraint\((\w+)\)\s*\{\s*values\(([^;]*)\)\s*;} $timing]
+        # Every constraint table of the arc must be read here, or the arc
+        # would keep the writer's figures unseen.
+        if {[llength $matches] == 0 || [llength $matches] / 4 != [regexp -all {_constraint\(} $timing]} {
+          error "view constraints: the $kind arc of $pin to $clock has a table in a form not read here"
+        }
+        foreach {whole edge_at template_at values_at} $matches {
           set edge [string range $timing {*}$edge_at]
           set template [string range $timing {*}$template_at]
           if {![dict exists $templates $template]} { error "view constraints: $pin uses template $template, which is not a constraint template" }
@@ -94,7 +99,8 @@ namespace eval view_constraints {
           set values [lmap {match row} $rows { numbers $row }]
           set index_1 [dict get $templates $template index_1]
           set index_2 [dict get $templates $template index_2]
-          if {[llength $values] != [llength $index_1] || [llength [lindex $values 0]] != [llength $index_2]} {
+          set lengths [lsort -unique [lmap row $values { llength $row }]]
+          if {[llength $values] != [llength $index_1] || $lengths ne [llength $index_2]} {
             error "view constraints: the $kind $edge table of $pin does not match template $template"
           }
           lappend found [dict create pin $pin clock $clock kind $kind edge $edge index_1 $index_1 index_2 $index_2 \
