@@ -161,7 +161,10 @@ time 0 of that clock, without uncertainty and with sign-off's derating.
 A setup figure is the period less the worst setup slack, a hold figure the
 negative of the worst hold slack. ``rst_n`` keeps the writer's tables,
 because its one path is bounded by a maximum delay that leaves the clock
-latency out, which no setup arc can carry. The outputs' arcs are the
+latency out, which no setup arc can carry. Its arc in the views is thus the
+writer's ordinary setup arc to ``clk``; ``rst_n`` is asynchronous
+(``doc/integration.rst``, Resets), and the chip bounds the wire to the pin
+with its own constraint rather than by that arc. The outputs' arcs are the
 writer's, and agree with the timer's within 1.1 ps. Each view says so in
 a comment below its first line.
 

@@ -87,6 +87,15 @@ cover 241 to 250 distinct ones::
 
 The remaining windows were not run.
 
+After the release
+-----------------
+
+``39dbc6b`` made the view tables' reader compare the length of every row
+of a table and added its test to ``make ci``
+(``runs/2026-12-21-view-tables.rst``). It is an input of the top's view
+stages only; the three views rebuilt from it on the working build are the
+same files as the release's.
+
 CI
 --
 

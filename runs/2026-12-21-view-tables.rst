@@ -126,6 +126,23 @@ derating from ``constraints/simd_array.sdc`` instead of their own figures;
 the flat side's slacks came out byte for byte the same, and the check again
 passed on 84 slacks within 0.53 ps.
 
+The reader of ``flow/view_constraints.tcl`` stops on any setup or hold
+arc of an input whose tables it does not read, so that no arc keeps the
+writer's figures unseen. Seen on a copy of the slow view with an
+``index_1`` put into ``axi_rvalid``'s first setup table::
+
+    refused: view constraints: the setup arc of axi_rvalid to clk has a table in a form not read here
+
+``tests/flow/view_constraints_test.tcl`` (``make test-flow``, part of
+``make ci`` since ``39dbc6b``) holds six such cases on small Liberty texts.
+Its first run failed on one: a table whose second row is longer than the
+template was read, because only the first row's length was compared::
+
+    FAIL view constraints reader: a table of the wrong size: 2 tables, not refused (...)
+
+The reader now compares every row (``39dbc6b``), the six cases pass, and
+the top's three views rebuilt with it are the same files as before.
+
 What was not done
 -----------------
 
