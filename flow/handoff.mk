@@ -6,7 +6,7 @@ LP_SIGNOFF := build/signoff/lane_pair
 TOP_SIGNOFF := build/signoff/simd_array
 
 .PHONY: handoff handoff-files handoff-abstracts handoff-liberty top-views handoff-abstract-bad handoff-liberty-bad \
-        handoff-liberty-writer handoff-side-arcs
+        handoff-liberty-writer handoff-side-arcs handoff-slew-coupling
 
 top-views: $(TOP)/simd_array_ss.lib $(TOP)/simd_array_tt.lib $(TOP)/simd_array_ff.lib $(TOP)/simd_array.lef
 
@@ -183,6 +183,16 @@ handoff-side-arcs: $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(LP)/la
 	FINAL=$(TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef PARTITION_LIB=$(LP)/lane_pair_ss.lib \
 	  PORT=$(SIDE_ARCS_PORT) OUT=$(CHECKS_HANDOFF)/side_arcs $(call layout,scripts/view_side_arcs.tcl,$(CHECKS_HANDOFF)/side_arcs.log)
 	@grep -E '^side arcs: [a-z ]+: ' $(CHECKS_HANDOFF)/side_arcs.log
+
+# How far a port's figures depend on the other inputs' slews, at the views'
+# largest data slew (a probe; it judges nothing)
+SLEW_COUPLING_PS := 316
+handoff-slew-coupling: $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP)/views.sdc $(LP)/lane_pair_ss.lib \
+                       scripts/view_slew_coupling.tcl
+	@mkdir -p $(CHECKS_HANDOFF)
+	$(TOP_VIEW_RUN) PARTITION_LIB=$(LP)/lane_pair_ss.lib SLEW=$(SLEW_COUPLING_PS) \
+	  $(call layout,scripts/view_slew_coupling.tcl,$(CHECKS_HANDOFF)/slew_coupling.log)
+	@grep -E '^slew coupling: ' $(CHECKS_HANDOFF)/slew_coupling.log
 
 # Every view present and checked, then the flat timing reports. The layout's
 # final stages are taken as make signoff left them. Their keys hold the

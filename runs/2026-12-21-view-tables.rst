@@ -149,5 +149,14 @@ What was not done
 - The check samples nine ports at two data slews and the clocks at a slew
   of 0. The tables' other points are compared with the writer's in the
   view log, not with flat timing.
+- The tables set every data input to the table's slew at once. ``make
+  handoff-slew-coupling`` (``scripts/view_slew_coupling.tcl``, on the
+  working build at ``f471eaa``) times each input at 316 ps alone, the
+  others at 0, against all at 316 ps, at the slow corner::
+
+      slew coupling: at 316 ps, a port alone against all inputs together: largest slack difference +0.73 ps (ahb_haddr[7] hclk setup rise)
+
+  So a port's figure depends a little on its neighbours' slews, which a
+  table can't hold; the views take the cautious side of it.
 - The outputs' arcs are the writer's, within 1.1 ps of the timer; no
   output's table was filled from the timer.
