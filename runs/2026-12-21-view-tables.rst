@@ -157,6 +157,7 @@ What was not done
       slew coupling: at 316 ps, a port alone against all inputs together: largest slack difference +0.73 ps (ahb_haddr[7] hclk setup rise)
 
   So a port's figure depends a little on its neighbours' slews, which a
-  table can't hold; the views take the cautious side of it.
+  table can't hold; at the largest difference the views take the
+  cautious side.
 - The outputs' arcs are the writer's, within 1.1 ps of the timer; no
   output's table was filled from the timer.
