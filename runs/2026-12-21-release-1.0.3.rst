@@ -100,4 +100,8 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of ``90e7ef5``, with an empty home and a bare
-environment, passed in 896 s, with both release runs beside it.
+environment, passed in 896 s, with both release runs beside it. On a fresh
+clone of ``39dbc6b``, which adds the view reader's test to ``make ci``, it
+passed in 800 s, with two drc draws beside it::
+
+    PASS view constraints reader: 6 cases
