@@ -74,18 +74,31 @@ windows of about 10 um; ``--seed`` draws others. On this layout (the same
 GDS file in each case) these draws have passed: the release runs' own
 (default seed, at release 1.0.2 and again here), ``--seed`` 1 and 2 (at
 release 1.0.2), and ``--seed`` 3, 4 and 5 on the working build
-(``signoff run signoff/simd_array.toml --only drc --seed N``)::
+(``signoff run signoff/simd_array.toml --only drc --seed N``, each with its
+own ``--out``; 3 at ``4fb79f7``, 4 and 5 at ``90e7ef5``)::
 
     simd_array --seed 3: PASS  drc          3 of 3 items passed, 2062 s
-    DRC_SEEDS
+    simd_array --seed 4: PASS  drc          3 of 3 items passed, 2807 s
+    simd_array --seed 5: PASS  drc          3 of 3 items passed, 2740 s
 
 ``scripts/drc_windows.py`` finds each clip's window from its shapes and
 counts the distinct windows. A draw repeats some windows, so 265 clips
 cover 241 to 250 distinct ones::
 
-    DRC_WINDOWS
+    drc windows: /var/cache/lubango/rel103/build/signoff/simd_array_release: 265 clips, 241 distinct windows
+    drc windows: /var/cache/lubango/rel102/build/signoff/drc_seed1: 265 clips, 250 distinct windows
+    drc windows: /var/cache/lubango/rel102/build/signoff/drc_seed2: 265 clips, 245 distinct windows
+    drc windows: drc_seed3: 265 clips, 247 distinct windows
+    drc windows: drc_seed4: 265 clips, 250 distinct windows
+    drc windows: drc_seed5: 265 clips, 237 distinct windows
+    drc windows: all 6 runs: 598 distinct windows of 1325 (45.1%)
+    drc windows: 1039 of the 1325 windows overlap the die's outline; the runs covered 57.6% of those
 
-The remaining windows were not run.
+The release run's draw (default seed) covered the same 241 windows at
+release 1.0.2 and here. The 286 windows that miss the outline lie in the
+notch. The remaining 441 windows of the L were not run. The partition's GDS
+is the same file as at release 1.0.1, where two draws of its windows
+passed (``runs/2026-12-21-release-1.0.1.rst``).
 
 After the release
 -----------------

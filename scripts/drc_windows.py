@@ -14,7 +14,9 @@ ceil(height / 10 um) over the bounding box, which must give the count the
 run's report names ("ran on N of the die's M windows"). A clip's window is
 the one holding the centre of the box round those of its layers that were
 cut to about a window (under 15 um a side); layers that run past it are the
-die's boundary and shapes that stand across the clip.
+die's boundary and shapes that stand across the clip. The windows that
+overlap the die's outline (the clip's polygon with the largest bounding
+box) are counted too: an L leaves its notch's windows empty.
 """
 
 import glob
@@ -57,6 +59,34 @@ def window_of(layout, path, grid):
     return int((centre.x - die.left) // pitch_x), int((centre.y - die.bottom) // pitch_y)
 
 
+def outline_windows(layout, grid):
+    """The grid's windows that overlap the die's outline: the polygon of the
+    clip with the largest bounding box, which is the die's boundary."""
+    top = layout.top_cell()
+    outline = None
+    for layer in layout.layer_indexes():
+        for shape in top.shapes(layer).each():
+            if not (shape.is_polygon() or shape.is_simple_polygon()):
+                continue
+            polygon = shape.dpolygon
+            if outline is None or polygon.bbox().area() > outline.bbox().area():
+                outline = polygon
+    if outline is None:
+        return None
+    die = top.dbbox()
+    columns, rows = grid
+    pitch_x, pitch_y = die.width() / columns, die.height() / rows
+    region = db.Region(outline.to_itype(layout.dbu))
+    inside = 0
+    for column in range(columns):
+        for row in range(rows):
+            window = db.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
+                             die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
+            if not (region & db.Region(window.to_itype(layout.dbu))).is_empty():
+                inside += 1
+    return inside
+
+
 def main(runs):
     if not runs:
         sys.exit("drc windows: name one or more sign-off run folders")
@@ -68,6 +98,7 @@ def main(runs):
         if len(clips) != sampled:
             sys.exit(f"drc windows: {run} names {sampled} windows but holds {len(clips)} clips")
         cells = set()
+        in_outline = None
         for clip in clips:
             layout = db.Layout()
             layout.read(clip)
@@ -77,6 +108,8 @@ def main(runs):
                 sys.exit(f"drc windows: a grid of {grid[0]} x {grid[1]} is not the {windows} windows of {run}")
             column, row = window_of(layout, clip, grid)
             cells.add((column, row))
+            if in_outline is None:
+                in_outline = outline_windows(layout, grid)
         if total is not None and total != windows:
             sys.exit(f"drc windows: {run} has {windows} windows, another run {total}")
         total = windows
@@ -84,6 +117,11 @@ def main(runs):
         print(f"drc windows: {run}: {sampled} clips, {len(cells)} distinct windows")
     union = set().union(*covered.values())
     print(f"drc windows: all {len(runs)} runs: {len(union)} distinct windows of {total} ({100 * len(union) / total:.1f}%)")
+    if in_outline:
+        print(f"drc windows: {in_outline} of the {total} windows overlap the die's outline; "
+              f"the runs covered {100 * len(union) / in_outline:.1f}% of those")
+    else:
+        print("drc windows: no outline polygon found in the clips, so the windows inside it were not counted")
 
 
 if __name__ == "__main__":
