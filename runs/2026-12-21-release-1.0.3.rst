@@ -75,7 +75,7 @@ GDS file in each case) these draws have passed: the release runs' own
 (default seed, at release 1.0.2 and again here), ``--seed`` 1 and 2 (at
 release 1.0.2), and ``--seed`` 3, 4 and 5 on the working build
 (``signoff run signoff/simd_array.toml --only drc --seed N``, each with its
-own ``--out``; 3 at ``4fb79f7``, 4 and 5 at ``90e7ef5``)::
+own ``--out``; 3 at ``2d6ae10``, 4 and 5 at ``90e7ef5``)::
 
     simd_array --seed 3: PASS  drc          3 of 3 items passed, 2062 s
     simd_array --seed 4: PASS  drc          3 of 3 items passed, 2807 s
