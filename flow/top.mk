@@ -21,7 +21,7 @@ TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB="$(PARTITION_LIB_SS)" P
 ROUTE_THREADS := 8
 
 .PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-image top-picture top-bumps top-signoff top-flat-timing \
-        top-flat-timing-bad
+        top-flat-timing-bad eco-delay-cell-test
 
 top-floorplan: $(TOP)/2_pdn.odb
 top-place: $(TOP)/3_place.odb
@@ -88,6 +88,24 @@ $(TOP)/5_eco.odb: $(TOP)/5_eco.key
 	$(call timed,eco,ROUTED=$(TOP)/5_route.odb $(TOP_VIEWS) OUT=$(TOP)/5_eco \
 	  $(call layout,flow/simd_array/eco.tcl,$(TOP)/5_eco.log))
 	@grep -E '^eco: [0-9]|^figure' $(TOP)/5_eco.log
+
+# The ECO's delay-cell branch on the routed top, with the slew target cut so
+# that it runs: the stage must buffer at least one delay cell and route every
+# net it touched again without a marker. Not a stage of the flow; it writes
+# build/tests/eco_delay_cell/ only.
+ECO_TEST_SLEW_PS := 100
+ECO_TEST := build/tests/eco_delay_cell
+eco-delay-cell-test: private override THREADS := $(ROUTE_THREADS)
+eco-delay-cell-test: $(TOP)/5_route.odb
+	@mkdir -p $(ECO_TEST)
+	ECO_SLEW_TARGET=$(ECO_TEST_SLEW_PS) ROUTED=$(TOP)/5_route.odb $(TOP_VIEWS) OUT=$(ECO_TEST)/5_eco \
+	  $(call layout,flow/simd_array/eco.tcl,$(ECO_TEST)/5_eco.log) || { echo "FAIL eco delay cells: the stage stopped"; exit 1; }
+	@grep -E '^eco: [0-9]|drives its wire through|^figure router_violations' $(ECO_TEST)/5_eco.log
+	@grep -q 'drives its wire through' $(ECO_TEST)/5_eco.log || \
+	  { echo "FAIL eco delay cells: no delay cell was buffered at $(ECO_TEST_SLEW_PS) ps"; exit 1; }
+	@grep -q '^figure router_violations 0$$' $(ECO_TEST)/5_eco.log || \
+	  { echo "FAIL eco delay cells: the router left markers"; exit 1; }
+	@echo "PASS eco delay cells: buffered and routed without a marker at $(ECO_TEST_SLEW_PS) ps"
 
 # final views: fill, DEF, netlist, and the GDS with the partition's merged in
 $(TOP)/6_final.key: $(TOP)/5_eco.odb $(PARTITION_GDS) flow/simd_array/final.tcl flow/simd_array/stream.py $(TOP_FLOW) FORCE

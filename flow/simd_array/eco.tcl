@@ -61,6 +61,10 @@ proc larger_cell {master} {
 }
 
 set target [expr {320 - $slew_margin}]
+# make eco-delay-cell-test lowers the target, so that delay cells drive wires
+# over it and the branch below that buffers them runs; the flow's own stage
+# never sets it.
+if {[info exists ::env(ECO_SLEW_TARGET)]} { set target $::env(ECO_SLEW_TARGET) }
 set violators [slew_violators $target]
 puts [format "eco: %d pins over %d ps before" [llength $violators] $target]
 
