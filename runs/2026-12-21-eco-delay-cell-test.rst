@@ -7,7 +7,7 @@ whose net breaks the slew limit less its margin (300 ps). A delay cell
 that takes over its wire. No release layout had a delay cell over 300 ps,
 so that branch had never run.
 
-``make eco-delay-cell-test`` (``9fd3b2e``... see below) runs the ECO stage
+``make eco-delay-cell-test`` (``d9e7da9``) runs the ECO stage
 on the working build's routed top (``5_route.odb`` of release 1.0.3's
 layout) with the target cut to 100 ps (``ECO_SLEW_TARGET``, which the
 flow's own stage never sets), into ``build/tests/eco_delay_cell/``. The
