@@ -514,3 +514,12 @@ partitions' or the taps'.
      - 0 (2,118 edges over the adjusted capacity)
      - 0
      - 4,232
+   * - ``2026-12-21-eco-delay-cell-test`` (``d9e7da9``, the ECO on the routed top with a 100 ps slew target; a test, not the flow)
+     - ``simd_array``
+     - ECO stage only, into ``build/tests/``
+     - +20.0 (ECO stage)
+     - 0
+     - +6.6 (ECO stage)
+     - not global-routed again
+     - 0
+     - 4,328
