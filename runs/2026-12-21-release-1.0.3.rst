@@ -133,3 +133,6 @@ clone of ``39dbc6b``, which adds the view reader's test to ``make ci``, it
 passed in 800 s, with two drc draws beside it::
 
     PASS view constraints reader: 6 cases
+
+On a fresh clone of ``918bfe1`` (after the ECO's test hook) it passed in
+669 s.
