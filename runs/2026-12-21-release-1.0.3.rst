@@ -73,10 +73,11 @@ The drc check runs the kit's deck on a draw of 265 of the top's 1,325
 windows of about 10 um; ``--seed`` draws others. On this layout (the same
 GDS file in each case) these draws have passed: the release runs' own
 (default seed, at release 1.0.2 and again here), ``--seed`` 1 and 2 (at
-release 1.0.2), and ``--seed`` 3 to 11 on the working build
+release 1.0.2), and ``--seed`` 3 to 13 on the working build
 (``signoff run signoff/simd_array.toml --only drc --seed N``, each with its
 own ``--out``; 3 at ``2d6ae10``, 4 and 5 at ``90e7ef5``, 6 to 8 at
-``aef2455``, 9 at ``a28e13c``, 10 and 11 at ``a2128ce``)::
+``aef2455``, 9 at ``a28e13c``, 10 and 11 at ``a2128ce``, 12 and 13 at
+``94269d7``)::
 
     simd_array --seed 3: PASS  drc          3 of 3 items passed, 2062 s
     simd_array --seed 4: PASS  drc          3 of 3 items passed, 2807 s
@@ -87,6 +88,8 @@ own ``--out``; 3 at ``2d6ae10``, 4 and 5 at ``90e7ef5``, 6 to 8 at
     simd_array --seed 9: PASS  drc          3 of 3 items passed, 1547 s
     simd_array --seed 10: PASS  drc          3 of 3 items passed, 1410 s
     simd_array --seed 11: PASS  drc          3 of 3 items passed, 1425 s
+    simd_array --seed 12: PASS  drc          3 of 3 items passed, 1777 s
+    simd_array --seed 13: PASS  drc          3 of 3 items passed, 1812 s
 
 ``scripts/drc_windows.py`` finds each clip's window from its shapes and
 counts the distinct windows. A draw repeats some windows, so 265 clips
@@ -104,14 +107,16 @@ cover 241 to 250 distinct ones::
     drc windows: drc_seed9: 265 clips, 249 distinct windows
     drc windows: drc_seed10: 265 clips, 250 distinct windows
     drc windows: drc_seed11: 265 clips, 250 distinct windows
-    drc windows: all 12 runs: 792 distinct windows of 1325 (59.8%)
-    drc windows: 1039 of the 1325 windows overlap the die's outline; the runs covered 76.2% of those
+    drc windows: drc_seed12: 265 clips, 248 distinct windows
+    drc windows: drc_seed13: 265 clips, 245 distinct windows
+    drc windows: all 14 runs: 821 distinct windows of 1325 (62.0%)
+    drc windows: 1039 of the 1325 windows overlap the die's outline; the runs covered 79.0% of those
 
 The release run's draw (default seed) covered the same 241 windows at
 release 1.0.2 and here. The 286 windows that miss the outline lie in the
-notch. The remaining 247 windows of the L were not run. Six draws had
-covered 598 (57.6%) and nine 719 (69.2%), so each further draw adds about
-25 to 40 windows. The partition's GDS
+notch. The remaining 218 windows of the L were not run. Six draws had
+covered 598 (57.6%), nine 719 (69.2%) and twelve 792 (76.2%), so each
+further draw adds about 15 to 40 windows. The partition's GDS
 is the same file as at release 1.0.1, where two draws of its windows
 passed (``runs/2026-12-21-release-1.0.1.rst``).
 
