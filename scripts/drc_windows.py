@@ -42,9 +42,8 @@ def report_windows(run):
     sys.exit(f"drc windows: no window count among the drc notes of {run}")
 
 
-def window_of(layout, path, grid):
+def window_of(layout, path, die, pitch):
     top = layout.top_cell()
-    die = top.dbbox()
     box = None
     for layer in layout.layer_indexes():
         shapes = top.dbbox_per_layer(layer)
@@ -53,13 +52,11 @@ def window_of(layout, path, grid):
         box = shapes if box is None else box + shapes
     if box is None:
         sys.exit(f"drc windows: no layer of {path} is cut to a window")
-    columns, rows = grid
-    pitch_x, pitch_y = die.width() / columns, die.height() / rows
     centre = box.center()
-    return int((centre.x - die.left) // pitch_x), int((centre.y - die.bottom) // pitch_y)
+    return int((centre.x - die.left) // pitch[0]), int((centre.y - die.bottom) // pitch[1])
 
 
-def outline_windows(layout, grid):
+def outline_windows(layout, die, grid, pitch):
     """The grid's windows that overlap the die's outline: the polygon of the
     clip with the largest bounding box, which is the die's boundary."""
     top = layout.top_cell()
@@ -73,9 +70,8 @@ def outline_windows(layout, grid):
                 outline = polygon
     if outline is None:
         return None
-    die = top.dbbox()
     columns, rows = grid
-    pitch_x, pitch_y = die.width() / columns, die.height() / rows
+    pitch_x, pitch_y = pitch
     region = db.Region(outline.to_itype(layout.dbu))
     inside = 0
     for column in range(columns):
@@ -106,10 +102,10 @@ def main(runs):
             grid = (math.ceil(round(die.width(), 3) / 10), math.ceil(round(die.height(), 3) / 10))
             if grid[0] * grid[1] != windows:
                 sys.exit(f"drc windows: a grid of {grid[0]} x {grid[1]} is not the {windows} windows of {run}")
-            column, row = window_of(layout, clip, grid)
-            cells.add((column, row))
+            pitch = (die.width() / grid[0], die.height() / grid[1])
+            cells.add(window_of(layout, clip, die, pitch))
             if in_outline is None:
-                in_outline = outline_windows(layout, grid)
+                in_outline = outline_windows(layout, die, grid, pitch)
         if total is not None and total != windows:
             sys.exit(f"drc windows: {run} has {windows} windows, another run {total}")
         total = windows
