@@ -140,6 +140,7 @@ unit:
 # Tests of the flow's own scripts that need no build
 test-flow:
 	tclsh tests/flow/view_constraints_test.tcl
+	tclsh tests/flow/router_report_test.tcl
 
 # A tool that is missing stops the build before anything runs.
 tools-present:

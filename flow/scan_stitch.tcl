@@ -1,10 +1,13 @@
 # Scan chains stitched by location after global placement
 #
-# Flops of one clock are cut into chains of equal length by x, and each chain
-# runs north up the west half of its band and back south down the east half,
-# so that it starts and ends at the band's south end, where the partition's
-# scan pins lie. The top's ports lie on the hub's east edge instead: there
-# each chain ends on the flop nearest its scan_out port (scan_end_near_port).
+# Flops of one clock are sorted by x and cut into bands of equal count, one
+# chain a band, and the bands take their scan ports in the order of the
+# ports' x. Each chain runs north up the west half of its band and back south
+# down the east half, so it starts and ends at the band's south end, which
+# suits the partition's scan pins along its south edge. The top's ports all
+# stand on one x, on the hub's east edge, so its bands take them in index
+# order, and each of its chains is then ended on the flop nearest its
+# scan_out port (scan_end_near_port), where the output buffer is placed.
 # SDFH has only QN, so every stage inverts the shifted data.
 #
 # With the order clock_net, a chain takes the flops of one clock net (one

@@ -1,6 +1,15 @@
 Release 1.0.1: sign-off from a clean checkout
 =============================================
 
+Release 1.0.1 is commit ``c95264c``, and it changes the input buffers
+alone. Since release 1.0 the top's input buffers stay in the hub by their
+pins (``c694c0d``, ``runs/2026-12-21-input-buffers.rst``). On the layout of
+release 1.0 (``05e4854``) legalisation had moved them up to 83 um from
+their pins, and ``axi_rvalid`` drove that wire twice.
+
+Sign-off
+--------
+
 Commit ``a96dee5`` was cloned into an empty folder, with an empty build
 folder and an empty home, and built and judged with ``make signoff
 SIGNOFF_ARGS=--record``. The run took 2,540 s (42.3 minutes): both levels

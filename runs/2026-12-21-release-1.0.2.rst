@@ -1,6 +1,17 @@
 Release 1.0.2: sign-off from a clean checkout
 =============================================
 
+Release 1.0.2 is commit ``a89b409``. It holds the input buffers of release
+1.0.1 and the ECO's setup sizing. The ECO on the routed top now sizes the
+cells of every path under 40 ps of setup (``a89b409``,
+``runs/2026-12-21-flat-margin.rst``), so that flat timing, whose port
+budgets count from a reference 23.8 ps later, keeps 15 ps. Since release
+1.0 the top's setup at sign-off rose from +21.0 to +53.0 ps, and flat
+timing from +0.3 to +31.9 ps (the table below).
+
+Sign-off
+--------
+
 Commit ``a89b409`` was cloned into an empty folder, with an empty build
 folder and an empty home, and built and judged with ``make signoff
 SIGNOFF_ARGS=--record``. The run took 3,504 s (58.4 minutes, with the

@@ -1,6 +1,49 @@
 Release 1.0.3: sign-off and hand-off from a clean checkout
 ==========================================================
 
+Release 1.0.3 is commit ``90e7ef5``. Its stages' inputs are those of
+``4fb79f7``, and the layouts of both levels are the same files as release
+1.0.2's. The RTL is that of release 1.0, frozen with the outline at
+``30f1000``, with one later change in the I/O channel's read-beat count
+(``53f1130``), made for setup margin.
+
+Changes since release 1.0.2
+---------------------------
+
+The top's Liberty views take their input ports' setup and hold tables from
+the timer (``flow/view_constraints.tcl``, ``c431317``). On the working
+build of ``c431317`` (``runs/2026-12-21-view-tables.rst``), the model
+writer's own tables read up to 13 ps over the timer where a port meets a
+register's output at a gate (``axi_rvalid``), and up to 15 ps under it at
+high data slews where a long wire runs from the pin (``scan_in[23]``). The
+check of the views against flat timing now also times the inputs at a
+160 ps slew and samples ``scan_in[23]``, and ``make
+handoff-liberty-writer`` shows it refusing the model writer's own views. In
+that run the views of releases 1.0 to 1.0.2 gave ``scan_in[23]`` up to
+14 ps more setup slack than flat timing at that slew, so a chip built on
+them should take 1.0.3's.
+
+At ``4fb79f7`` the ECO's setup margin stands with the other margins in
+``flow/simd_array/settings.tcl``, and the view check takes its clocks,
+uncertainty and derating from ``constraints/simd_array.sdc``. ``make
+handoff`` now passes every step (below), which closes the view check's row
+in ``signoff/pending``.
+
+Two items stay open at this release. The sign-off command has no ``lef``
+check for a block (its ``--only`` list at 1.6d has none), so the abstracts
+of both levels are held to their layouts by the project's own check in
+``make handoff`` (``scripts/check_abstract.py``), and that row stays in
+``signoff/pending``. The SRAM has a typical timing view only, which makes
+every figure on an SRAM path, the power and the drop estimates.
+
+For the chip's integrator the release holds ``doc/integration.rst``
+(placement, pins, clocks, resets, budgets, scan, power),
+``doc/pin_map.rst``, ``doc/handoff.rst`` (the files of ``make handoff``
+and how the views are made) and ``doc/bus_plan.rst``.
+
+Sign-off
+--------
+
 Commit ``4fb79f7`` was cloned into an empty folder, with an empty build
 folder and an empty home, and built and judged with ``make signoff
 SIGNOFF_ARGS=--record``. The run took 3,314 s (55.2 minutes), with the
@@ -21,11 +64,12 @@ and the project's own checks. Every step passed::
     PASS ir-split: partition 0.301% (share 0.6%), top 1.181% (share 2.4%), sum 1.482% (limit 3.0%)
     PASS port-skew boundary: neighbor hops and station paths within the specification's 50.0 ps
 
-``--record`` left ``runs/signoff.csv`` unchanged: every figure equals
-release 1.0.2's. The final DEF, netlist and GDS of both levels are the same
-files as release 1.0.2's (sha256 of the top's DEF ``3ad30f1adfb8``, netlist
-``5dea4e4dbc29``, GDS ``289285bcee99``; the partition's GDS
-``ebbc2e39b467``). The changes since ``a89b409`` that reach a stage (the
+The top's 29 checks include ``levels``, which judges the array with its
+eight partitions. ``--record`` left ``runs/signoff.csv`` unchanged: every
+figure equals release 1.0.2's. The final DEF, netlist and GDS of both
+levels are the same files as release 1.0.2's (sha256 of the top's DEF
+``3ad30f1adfb8``, netlist ``5dea4e4dbc29``, GDS ``289285bcee99``; the
+partition's GDS ``ebbc2e39b467``). The changes since ``a89b409`` that reach a stage (the
 ECO's margin moved into ``flow/simd_array/settings.tcl``, one ``set block``
 fewer in ``flow/simd_array/eco.tcl``) re-ran the whole top and gave the
 same files; so did the working build's own run of the top at ``4fb79f7``
@@ -128,6 +172,13 @@ of a table and added its test to ``make ci``
 (``runs/2026-12-21-view-tables.rst``). It is an input of the top's view
 stages only; the three views rebuilt from it on the working build are the
 same files as the release's.
+
+``d9e7da9`` added the ECO's test hook (``make eco-delay-cell-test``,
+``runs/2026-12-21-eco-delay-cell-test.rst``) to
+``flow/simd_array/eco.tcl``, an input of the ECO stage. The top rebuilt
+from it on the working build gave the same final DEF and netlist as the
+release, and so the same GDS. The sign-off command was not run again on the
+files rebuilt after either commit.
 
 CI
 --

@@ -1,6 +1,11 @@
 Release 1.0: sign-off from a clean checkout
 ===========================================
 
+Release 1.0, the first release, is commit ``05e4854``.
+
+Sign-off
+--------
+
 Commit ``05e4854`` was cloned into an empty folder, with an empty build
 folder and an empty home, and built and judged with ``make signoff
 SIGNOFF_ARGS=--record``. The run took 3,456 s (57.6 minutes): both levels

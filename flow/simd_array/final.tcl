@@ -18,7 +18,8 @@ check_supplies_connected
 # router takes the notch as an obstruction. Each pin is now drawn out to the
 # edge that it faces, so that the controller tile's wires end on the outline.
 # The router's check of the pin strip then flags the pins' contact with the
-# notch itself, and must find nothing against another net.
+# notch itself, and must find nothing against another net
+# (pin_strip_markers in flow/checks.tcl).
 set block [ord::get_db_block]
 set reach [expr {round($port_setback * [$block getDbUnitsPerMicron])}]
 set outline [[$block getDieAreaPolygon] getPoints]
@@ -61,22 +62,8 @@ set ys [concat {*}[lmap shape $drawn {list [lindex $shape 1] [lindex $shape 3]}]
 set strip [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
   [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
 drt::check_drc -box $strip -output_file $::env(OUT)_pins_drc.rpt -marker_name pins
-set notch 0
-set foreign 0
-set report [open $::env(OUT)_pins_drc.rpt]
-set text [read $report]
-close $report
-foreach line [split $text \n] {
-  if {![regexp {^\s*srcs:} $line]} continue
-  if {[string match "*obstruction*" $line]} { incr notch } else { incr foreign }
-}
-# Every marker names its sources; one that doesn't can't be judged.
-set markers [regexp -all -line {^\s*violation type:} $text]
-if {$markers != $notch + $foreign} {
-  error "final: the pin strip report has $markers markers, of which [expr {$notch + $foreign}] name their sources"
-}
-puts "final: [llength $drawn] pins drawn to the outline; pin strip markers: $notch against the notch, $foreign against other nets"
-if {$foreign} { error "final: the pins drawn to the outline break a rule against another net" }
+puts "final: [llength $drawn] pins drawn to the outline"
+pin_strip_markers $::env(OUT)_pins_drc.rpt
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
