@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice by reading, against the requirements, before
-design work. Each finding was worked through with a concrete failing case
+design work, and the plan of release 1.1's ECO once more before its RTL. Each finding was worked through with a concrete failing case
 and the plan was changed as given below. The last column names the test or
 run that covers the finding; ``bench`` runs are the sign-off testbench runs
 (``+test=NAME``), ``unit`` tests live under ``tests/unit/`` and the latency
@@ -144,3 +144,86 @@ Second review
      - serious
      - The command crosses from holding registers that have no reset and are loaded only while both handshake halves are idle. ``hresetn`` clears only the registers that software sees.
      - bench ``reset_fabric``; unit ``ctrl`` (reset at several phases around a doorbell)
+
+Third review: the release 1.1 ECO
+---------------------------------
+
+The plan of the WAIT_COUNT ECO (``doc/eco.rst``) was reviewed by reading,
+against the requirements and the specification, before its RTL was
+written. The bench runs named below are those of the ECO's configuration,
+``signoff/simd_array_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - The new clock gate drives the 32 count flops directly: 32 SDFH clock pins are 15.7 fF, where the gate's rising slew is about 62 ps before wire, over the 60 ps clock slew limit. Every other gate of the tree drives a clock buffer.
+     - serious
+     - The ECO puts a clock buffer under the new gate, as the tree does, and the gate itself takes its clock from the nearest leaf of the core clock's tree, never from the port.
+     - sign-off ``clocks`` and ``electrical`` of the ECO top
+   * - DR-24
+     - ``ctrl_core`` has no ``scan_en``, so the count's gate has no test enable. In shift its flops clock only when ``wait_bank | rst`` happens to be 1, and the chain through them loses data.
+     - serious
+     - ``ctrl_core`` gets a ``scan_en`` input, wired in ``simd_array``, to the gate's test enable.
+     - ``make scan-shift`` on the ECO netlist
+   * - DR-25
+     - The top's nine ``clk`` chains hold 602 and 603 flops against a limit of 610. All 51 new ``clk`` flops in one chain make it 654.
+     - moderate
+     - The new flops join in runs of at most 7, each run in a chain that has none yet, so every chain stays at 610 or fewer.
+     - ``make scan-shift`` on the ECO netlist (chain lengths in its log)
+   * - DR-26
+     - The bench already has twelve runs, the most that sign-off takes, so new runs for the count fail the bench check.
+     - moderate
+     - The count's checks go into the existing runs.
+     - sign-off ``bench`` of the ECO configuration
+   * - DR-27
+     - With ``hclk`` at exactly twice ``clk`` and one phase a run, every read of a run meets the crossing at the same phase, so reads at other phases are never tried.
+     - moderate
+     - A run has ``hclk`` slightly off twice ``clk``, so that the phase slides over the run, and reads that meet a core reset are stepped over the handshake.
+     - bench (see ``tb/pending`` of the ECO copy for the runs that carry it)
+   * - DR-28
+     - The wrap from 2^32 - 1 to 0 takes 4.3e9 cycles, which no bench run reaches, so a mutant with the top bit stuck at 0 survives.
+     - moderate
+     - A unit test loads the count near the top and checks the wrap; equivalence carries it to the netlist.
+     - unit ``ctrl`` of the ECO copy
+   * - DR-29
+     - The reference model has no cycle timing, so it cannot give an exact count to compare against.
+     - moderate
+     - The count is checked against bounds that the specification states from the reads' address phases and last wait states, and against 0 where the model knows that no operation can have waited.
+     - bench ``banks`` and ``workload``
+   * - DR-30
+     - Repair buffers of the ECO are put in no region, and legalisation keeps such a cell out of every region, so a buffer on a path inside the hub is moved out of it.
+     - moderate
+     - Every cell added by the ECO, its repair's among them, joins the hub's region before legalisation.
+     - the ECO stage's log (cells added by repair); sign-off ``placement``
+   * - DR-31
+     - A sweep of dead gates that counts only D pins as loads removes the enable logic of the descriptor registers' clock gates, which shares gates with the changed cones.
+     - moderate
+     - The sweep starts only from the nets that the moved D pins left, counts every input pin and port as a load, and never removes registers, clock gates or partitions.
+     - sign-off ``equiv`` of the ECO netlist against the patched synthesis
+   * - DR-32
+     - The copied cones come unbuffered from synthesis, and ``core_rst`` and the count-read select gain many loads.
+     - minor
+     - The ECO repairs slew and capacitance, and setup and hold, on the new cells with every start cell held, and routes the result.
+     - sign-off ``electrical`` and ``slack`` of the ECO top
+   * - DR-33
+     - The names of the dead gates and of the fill under new cells are known only after the ECO has run, so ``[frozen]`` cannot list them beforehand, and fill placed anew gets new names.
+     - minor
+     - The ECO puts back every fill cell of the hub by name where no new cell stands, and writes the cells it removed to a list from which the configuration's ``except`` is made.
+     - sign-off ``frozen`` of the ECO top
+   * - DR-34
+     - A read of WAIT_COUNT while the core is in reset that simply leaves ``ahb_hrdata`` alone returns the last read's data instead of 0.
+     - minor
+     - The slave writes 0 for a count read answered locally.
+     - bench ``reset_core`` (a non-zero read before the read in reset)
+   * - DR-35
+     - The specification's reset sections said that a core reset leaves the AHB registers alone, a fabric reset clears them and a register read after ``hresetn`` completes at once, each of which WAIT_COUNT breaks; it also left open when the count is taken and which cycles count.
+     - minor
+     - ``doc/interface.rst`` states the count's sampling cycle, the read bounds, the lag of the slave's view of the core reset, and WAIT_COUNT's behaviour under each reset; ``doc/spec.rst`` lists the fourth command.
+     - the bench checks above, written from that text

@@ -517,9 +517,14 @@ Registers
      - ``STATUS``
      - R, W1C
      - the status word below; writing ones clears those sticky bits
+   * - 0x18
+     - ``WAIT_COUNT``
+     - R
+     - ``clk`` cycles in which ``wait_bank`` was 1, modulo 2^32; writes are ignored (added in release 1.1)
 
 The slave decodes ``ahb_haddr[7:2]``. Unlisted offsets, and a read of
-DOORBELL, read as 0 and ignore writes. A transfer with ``ahb_hsize`` other
+DOORBELL, read as 0 and ignore writes. A write to WAIT_COUNT is answered OKAY
+at once and changes nothing. A transfer with ``ahb_hsize`` other
 than 2 gets ERROR at every offset. The descriptor registers reset to 0, and
 their unlisted bits read as 0.
 
@@ -572,7 +577,8 @@ their unlisted bits read as 0.
 Doorbell, status and the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A doorbell write, a STATUS read and a STATUS write are not posted: each
+A doorbell write, a STATUS read, a STATUS write and a WAIT_COUNT read are
+not posted: each
 crosses to ``clk`` as one command through a request/acknowledge handshake,
 and ``ahb_hreadyout`` stays low until the answer returns. The command is
 sent from holding registers that have no reset and are loaded only while
@@ -595,6 +601,44 @@ answer after one wait state. A sticky bit whose event comes in the cycle
 of its clear stays set. A bad descriptor sets ``err_desc`` even when the
 queue is also full.
 
+WAIT_COUNT (added in release 1.1) counts the ``clk`` cycles in which
+STATUS ``wait_bank`` is 1. That bit is registered: it is 1 in the cycle
+after one in which the operation at the head of the queue could not issue
+because its bank was not owned by compute (a memory operation on a
+released bank, or a RELEASE whose bank the I/O channel still owns), whether
+or not a register hazard also held it. The count lets software measure the
+compute lost to bank handover over a whole kernel, which STATUS can only
+sample. It increases by one at the end of each such cycle and wraps from
+2^32 - 1 to 0. A core reset (``rst_n``, for the whole stretch including the
+drain) and ``axi_aresetn`` clear it and hold it at 0. A fabric reset alone
+leaves it counting.
+
+A WAIT_COUNT read crosses to the core as a STATUS read does. The core takes
+the count in the ``clk`` cycle in which the command reaches it, without
+that cycle's own increment, and that cycle lies after the read's address
+phase and before its last wait state. So for two reads with no core reset
+between them, taken with address phases A1 and A2 and last wait states E1
+and E2, the second count less the first (modulo 2^32) is at most the number
+of ``clk`` edges from A1 to E2. If one operation waits for its bank
+throughout, it is also at least the number of ``clk`` edges from E1 to A2,
+less one.
+
+The slave sees the core's reset through a synchronizer, as STATUS
+``core_reset`` shows it, which lags ``rst_n`` and ``axi_aresetn`` by 2 to 3
+``hclk`` cycles on entry and on exit. While the slave sees the core in
+reset, a WAIT_COUNT read returns 0 after one wait state without crossing. A
+read that meets a core reset, one whose address phase comes before the
+slave sees the reset and whose answer has not returned by then, returns
+either the core's answer, which may be a count from before the reset, or
+0. A read in the first ``hclk`` cycle after the slave sees the core leave
+reset crosses and returns the count, which may already be above 0.
+
+For example, with bank 1 released and no transfer queued for it, a load
+from bank 1 waits at issue until a transfer with ``ret`` hands the bank
+back. Reads taken 1,000 ``clk`` cycles apart while it waits differ by
+1,000, within the bounds above, and a read after the bank returns gives the
+whole wait, however long the transfer took.
+
 A doorbell that meets a core reset is answered ERROR unless the core's
 answer reached the slave first. The core may then have queued the
 descriptor just before the reset, and the reset removes it after the
@@ -607,17 +651,18 @@ Resets of one domain alone
 
 Core reset (``rst_n`` low, ``hresetn`` high): the lanes, issue unit and I/O
 channel are cleared after the AXI drain, and ``op_ready`` stays low until
-the core is out of reset. The AHB registers keep their values. STATUS
+the core is out of reset. The AHB registers keep their values (WAIT_COUNT, which
+is the core's, is cleared). STATUS
 shows ``core_reset`` for the whole stretch, and doorbells are answered
 ERROR.
 
 Fabric reset (``hresetn`` low, ``rst_n`` high): the AHB registers and the
-hclk half of the handshake are cleared. A transfer already taken by the
+hclk half of the handshake are cleared, and WAIT_COUNT goes on counting. A transfer already taken by the
 core runs to its end. A command caught by the reset is either executed
 once or not at all, and a new command after the release is never lost or
 run twice. The slave answers a transfer in the first ``hclk`` cycle after
 ``hresetn`` rises: a register write or read completes at once, and a
-doorbell or STATUS access waits, with ``ahb_hreadyout`` low, until the
+doorbell, STATUS or WAIT_COUNT access waits, with ``ahb_hreadyout`` low, until the
 crossing is ready again.
 
 ``axi_aresetn`` low: as a core reset, without the drain.

@@ -173,11 +173,14 @@ a round trip of ``T`` cycles (0.64 for ``L`` = 4 and ``T`` = 100).
 Control and crossing
 ~~~~~~~~~~~~~~~~~~~~
 
-The AHB slave holds the descriptor registers. A doorbell, a STATUS read and
-a STATUS write each cross to ``clk`` as one command over a
-request/acknowledge handshake, with the command word held stable and
-qualified by the request toggle. The answer returns the same way, so
-related status bits (busy and error) always arrive together.
+The AHB slave holds the descriptor registers. A doorbell, a STATUS read, a
+STATUS write and a WAIT_COUNT read (added in release 1.1) each cross to
+``clk`` as one command over a request/acknowledge handshake, with the
+command word held stable and qualified by the request toggle. The answer,
+a 32-bit word, returns the same way, so related status bits (busy and
+error) always arrive together, and all 32 bits of a count come from one
+``clk`` cycle. The count itself is a register of the core behind a clock
+gate that opens only in a waiting cycle or in reset.
 
 Reduction tree
 ~~~~~~~~~~~~~~
