@@ -215,3 +215,4 @@ include flow/checks.mk
 
 # Hand-off views and their checks
 include flow/handoff.mk
+include flow/eco.mk
