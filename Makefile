@@ -23,7 +23,7 @@ TOP := build/simd_array
 FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: all signoff pictures lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
-        equivalence early signoff-design unit test-flow tools-present ci clean stage-figures \
+        equivalence early signoff-design eco-design unit test-flow tools-present ci clean stage-figures \
         stage-figures-compare stage-figures-bad FORCE
 
 all: lane_pair
@@ -124,9 +124,13 @@ early: $(LP)/3_place.def $(TOP)/1_synth.v
 	signoff run signoff/lane_pair.toml --early $(LP)/3_place.def
 	signoff run signoff/simd_array.toml --early $(TOP)/1_synth.v -D lane_pair_views=$(EARLY_PARTITION_VIEWS)
 
-# Function checks of the sign-off command: bench, coverage and mutants
+# Function checks of the sign-off command: bench, coverage and mutants, of
+# the release's top and of the ECO's patched copy
 signoff-design:
 	signoff run signoff/simd_array.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+eco-design: eco-source
+	signoff run signoff/simd_array_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/eco_function
 
 # The project's own unit tests, the reference model's self-test and the latency bench
 UNIT_TESTS := fp issue io ctrl lane
@@ -150,6 +154,8 @@ tools-present:
 
 ci: tools-present
 	$(MAKE) signoff-design
+	$(MAKE) eco-design
+	$(MAKE) eco-unit
 	$(MAKE) unit
 	$(MAKE) test-flow
 	$(MAKE) lane_pair

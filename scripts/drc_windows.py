@@ -8,6 +8,11 @@ from its shapes, and prints how many distinct windows each run covered and
 all runs together. A probe for the records; it judges nothing.
 
     $PYTHON_EXE scripts/drc_windows.py build/signoff/simd_array build/signoff/drc_seed1 ...
+    $PYTHON_EXE scripts/drc_windows.py --eco DEF CHANGES RUN ...
+
+With --eco, it also finds the windows that hold a cell that an ECO added or
+a wire of a net that it routed again (CHANGES is the ECO stage's record),
+from the ECO's final DEF, and prints how many of those the runs covered.
 
 The die's windows are taken as a grid of ceil(width / 10 um) by
 ceil(height / 10 um) over the bounding box, which must give the count the
@@ -83,7 +88,60 @@ def outline_windows(layout, die, grid, pitch):
     return inside
 
 
+def eco_windows(def_path, changes_path, grid_of):
+    """Windows that hold a cell added by the ECO or a wire of a net that it
+    routed again, by the DEF's placements and routed points."""
+    added, rerouted = set(), set()
+    with open(changes_path) as handle:
+        for line in handle:
+            kind, _, name = line.strip().partition(" ")
+            if kind in ("added", "clock"):
+                added.add(name)
+            elif kind == "rerouted":
+                rerouted.add(name)
+    if not added or not rerouted:
+        sys.exit(f"drc windows: {changes_path} names no added cell or no rerouted net")
+    text = open(def_path).read()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    windows = set()
+    found_cells = set()
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"^- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components, re.M):
+        name = match.group(1).replace("\\", "")
+        if name in added or match.group(1) in added:
+            found_cells.add(name)
+            windows.add(grid_of(int(match.group(3)) / scale, int(match.group(4)) / scale))
+    if len(found_cells) != len(added):
+        sys.exit(f"drc windows: {len(added) - len(found_cells)} added cells are not placed in {def_path}")
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    found_nets = 0
+    for block in nets.split("\n- ")[1:]:
+        name = block.split(None, 1)[0].replace("\\", "")
+        if name not in rerouted:
+            continue
+        found_nets += 1
+        for wire in re.finditer(r"(?:ROUTED|NEW) \S+(?: \S+)?((?: \( [-\d* ]+ \)(?: \S+)?)+)", block):
+            last = None
+            for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", wire.group(1)):
+                x = last[0] if x == "*" else int(x) / scale
+                y = last[1] if y == "*" else int(y) / scale
+                if last is not None:
+                    steps = max(1, int(max(abs(x - last[0]), abs(y - last[1])) / 2))
+                    for step in range(steps + 1):
+                        windows.add(grid_of(last[0] + (x - last[0]) * step / steps, last[1] + (y - last[1]) * step / steps))
+                else:
+                    windows.add(grid_of(x, y))
+                last = (x, y)
+    if found_nets != len(rerouted):
+        sys.exit(f"drc windows: {len(rerouted) - found_nets} rerouted nets are not in {def_path}")
+    return windows
+
+
 def main(runs):
+    eco = None
+    if runs[:1] == ["--eco"]:
+        eco = runs[1:3]
+        runs = runs[3:]
     if not runs:
         sys.exit("drc windows: name one or more sign-off run folders")
     covered = {}
@@ -118,6 +176,16 @@ def main(runs):
               f"the runs covered {100 * len(union) / in_outline:.1f}% of those")
     else:
         print("drc windows: no outline polygon found in the clips, so the windows inside it were not counted")
+    if eco:
+        def grid_of(x, y):
+            return int((x - die.left) // pitch[0]), int((y - die.bottom) // pitch[1])
+        touched = eco_windows(eco[0], eco[1], grid_of)
+        missed = sorted(touched - union)
+        print(f"drc windows: the ECO touched {len(touched)} windows; the runs covered {len(touched) - len(missed)}, "
+              f"{len(missed)} not covered")
+        if missed:
+            print("drc windows: not covered (column, row of 10 um windows from the die's corner): "
+                  + " ".join(f"{column},{row}" for column, row in missed))
 
 
 if __name__ == "__main__":
