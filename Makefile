@@ -219,6 +219,6 @@ include flow/backend.mk
 include flow/top.mk
 include flow/checks.mk
 
-# Hand-off views and their checks
-include flow/handoff.mk
+# The release 1.1 ECO, and the hand-off views and their checks
 include flow/eco.mk
+include flow/handoff.mk

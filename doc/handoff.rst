@@ -11,6 +11,17 @@ final stages as they stand and adds only the top's timing views and
 abstract. It fails when a file is missing or empty or a check fails.
 Nothing under ``build/`` is committed.
 
+Release 1.1 hands off the top as the ECO left it (``doc/eco.rst``): its
+``simd_array`` files come from ``build/simd_array_eco`` and that top's own
+sign-off run, ``build/signoff/simd_array_eco``. The ``lane_pair`` files are
+release 1.0.3's, since the ECO does not touch the partition, and the top's
+GDS holds that same partition GDS. An integrator of release 1.0.3 changes
+nothing at the pins: the ECO's sign-off keeps ports, pin shapes, pin order
+and outline exactly, and the top's abstract is compared with release
+1.0.3's below. The netlist, timing views, SPEF and GDS are new files, and
+the scan chains that took new flops are longer (see
+``doc/integration.rst``).
+
 Run it with the ``THREADS`` that ``make signoff`` used. The layout's stage
 keys hold the thread count, so another count would make the stages again,
 and the target stops instead and names the count to use.

@@ -3,12 +3,15 @@
 
 HANDOFF := build/handoff
 LP_SIGNOFF := build/signoff/lane_pair
-TOP_SIGNOFF := build/signoff/simd_array
+# Release 1.1 hands off the ECO top (flow/eco.mk) with release 1.0.3's
+# partition, which the ECO leaves alone.
+HANDOFF_TOP := $(ECO)
+TOP_SIGNOFF := $(ECO_SIGNOFF)
 
 .PHONY: handoff handoff-files handoff-abstracts handoff-liberty top-views handoff-abstract-bad handoff-liberty-bad \
         handoff-liberty-writer handoff-side-arcs handoff-slew-coupling
 
-top-views: $(TOP)/simd_array_ss.lib $(TOP)/simd_array_tt.lib $(TOP)/simd_array_ff.lib $(TOP)/simd_array.lef
+top-views: $(HANDOFF_TOP)/simd_array_ss.lib $(HANDOFF_TOP)/simd_array_tt.lib $(HANDOFF_TOP)/simd_array_ff.lib $(HANDOFF_TOP)/simd_array.lef
 
 # The hand-off reads what sign-off judged: its extraction and the constraints
 # as it read them.
@@ -19,35 +22,35 @@ $(LP_SIGNOFF)/% $(TOP_SIGNOFF)/%:
 # without their driving cell, on the sign-off extraction, with the
 # partition's view of the same corner. The slow session also writes the LEF
 # abstract.
-$(TOP)/views.sdc: constraints/simd_array.sdc
+$(HANDOFF_TOP)/views.sdc: constraints/simd_array.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-TOP_VIEW_INPUTS := $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP)/views.sdc constraints/simd_array_crossings.sdc \
+TOP_VIEW_INPUTS := $(HANDOFF_TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/views.sdc constraints/simd_array_crossings.sdc \
   flow/simd_array/views.tcl flow/view_constraints.tcl flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_COMMON) \
   flow/handoff.mk
-TOP_VIEW_RUN = FINAL=$(TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef SDC=$(TOP)/views.sdc
+TOP_VIEW_RUN = FINAL=$(HANDOFF_TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef SDC=$(HANDOFF_TOP)/views.sdc
 
-$(TOP)/views_ss.key: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_ss.lib FORCE
+$(HANDOFF_TOP)/views_ss.key: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_ss.lib FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
 
-$(TOP)/views_tt.key: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_tt.lib FORCE
+$(HANDOFF_TOP)/views_tt.key: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_tt.lib FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
 
-$(TOP)/views_ff.key: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_ff.lib FORCE
+$(HANDOFF_TOP)/views_ff.key: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_ff.lib FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
 
-$(TOP)/simd_array_ss.lib $(TOP)/simd_array.lef &: $(TOP)/views_ss.key
-	$(call timed,views_ss,$(TOP_VIEW_RUN) CORNER=slow PARTITION_LIB=$(LP)/lane_pair_ss.lib OUT=$(TOP)/simd_array_ss.lib \
-	  ABSTRACT=$(TOP)/simd_array.lef $(call layout,flow/simd_array/views.tcl,$(TOP)/views_ss.log))
-	@grep '^abstract' $(TOP)/views_ss.log
+$(HANDOFF_TOP)/simd_array_ss.lib $(HANDOFF_TOP)/simd_array.lef &: $(HANDOFF_TOP)/views_ss.key
+	$(call timed,views_ss,$(TOP_VIEW_RUN) CORNER=slow PARTITION_LIB=$(LP)/lane_pair_ss.lib OUT=$(HANDOFF_TOP)/simd_array_ss.lib \
+	  ABSTRACT=$(HANDOFF_TOP)/simd_array.lef $(call layout,flow/simd_array/views.tcl,$(HANDOFF_TOP)/views_ss.log))
+	@grep '^abstract' $(HANDOFF_TOP)/views_ss.log
 
-$(TOP)/simd_array_tt.lib: $(TOP)/views_tt.key
+$(HANDOFF_TOP)/simd_array_tt.lib: $(HANDOFF_TOP)/views_tt.key
 	$(call timed,views_tt,$(TOP_VIEW_RUN) CORNER=typical PARTITION_LIB=$(LP)/lane_pair_tt.lib OUT=$@ \
-	  $(call layout,flow/simd_array/views.tcl,$(TOP)/views_tt.log))
+	  $(call layout,flow/simd_array/views.tcl,$(HANDOFF_TOP)/views_tt.log))
 
-$(TOP)/simd_array_ff.lib: $(TOP)/views_ff.key
+$(HANDOFF_TOP)/simd_array_ff.lib: $(HANDOFF_TOP)/views_ff.key
 	$(call timed,views_ff,$(TOP_VIEW_RUN) CORNER=fast PARTITION_LIB=$(LP)/lane_pair_ff.lib OUT=$@ \
-	  $(call layout,flow/simd_array/views.tcl,$(TOP)/views_ff.log))
+	  $(call layout,flow/simd_array/views.tcl,$(HANDOFF_TOP)/views_ff.log))
 
 # Hand-off files: TARGET=SOURCE, each level in its own folder
 HANDOFF_FILES := \
@@ -59,12 +62,12 @@ HANDOFF_FILES := \
   lane_pair/lane_pair.v=$(LP)/6_final.v \
   lane_pair/lane_pair_func.sdc=$(LP_SIGNOFF)/timing/func/SS/effective.sdc \
   lane_pair/lane_pair_shift.sdc=$(LP_SIGNOFF)/timing/shift/SS/effective.sdc \
-  simd_array/simd_array.gds=$(TOP)/6_final.gds \
-  simd_array/simd_array.lef=$(TOP)/simd_array.lef \
-  simd_array/simd_array_ss.lib=$(TOP)/simd_array_ss.lib \
-  simd_array/simd_array_tt.lib=$(TOP)/simd_array_tt.lib \
-  simd_array/simd_array_ff.lib=$(TOP)/simd_array_ff.lib \
-  simd_array/simd_array.v=$(TOP)/6_final.v \
+  simd_array/simd_array.gds=$(HANDOFF_TOP)/6_final.gds \
+  simd_array/simd_array.lef=$(HANDOFF_TOP)/simd_array.lef \
+  simd_array/simd_array_ss.lib=$(HANDOFF_TOP)/simd_array_ss.lib \
+  simd_array/simd_array_tt.lib=$(HANDOFF_TOP)/simd_array_tt.lib \
+  simd_array/simd_array_ff.lib=$(HANDOFF_TOP)/simd_array_ff.lib \
+  simd_array/simd_array.v=$(HANDOFF_TOP)/6_final.v \
   simd_array/simd_array_func.sdc=$(TOP_SIGNOFF)/timing/func/SS/effective.sdc \
   simd_array/simd_array_shift.sdc=$(TOP_SIGNOFF)/timing/shift/SS/effective.sdc
 
@@ -102,21 +105,21 @@ handoff-files: $(HANDOFF_TARGETS)
 # kits only, so this one stands in.
 CHECKS_HANDOFF := $(HANDOFF)/checks
 
-handoff-abstracts: $(HANDOFF)/lane_pair/lane_pair.lef $(HANDOFF)/simd_array/simd_array.lef $(LP)/6_final.def $(TOP)/6_final.def
+handoff-abstracts: $(HANDOFF)/lane_pair/lane_pair.lef $(HANDOFF)/simd_array/simd_array.lef $(LP)/6_final.def $(HANDOFF_TOP)/6_final.def
 	@mkdir -p $(CHECKS_HANDOFF)
 	@status=0; \
 	python3 scripts/check_abstract.py $(HANDOFF)/lane_pair/lane_pair.lef $(LP)/6_final.def \
 	  > $(CHECKS_HANDOFF)/abstract_lane_pair.log || status=1; \
-	python3 scripts/check_abstract.py $(HANDOFF)/simd_array/simd_array.lef $(TOP)/6_final.def --pins-on notch \
+	python3 scripts/check_abstract.py $(HANDOFF)/simd_array/simd_array.lef $(HANDOFF_TOP)/6_final.def --pins-on notch \
 	  > $(CHECKS_HANDOFF)/abstract_simd_array.log || status=1; \
 	grep -h -E '^(PASS|FAIL)' $(CHECKS_HANDOFF)/abstract_lane_pair.log $(CHECKS_HANDOFF)/abstract_simd_array.log | head -20; \
 	exit $$status
 
 # The top's abstract with its obstructions over the bounding box, notch and all
-handoff-abstract-bad: $(HANDOFF)/simd_array/simd_array.lef $(TOP)/6_final.def
+handoff-abstract-bad: $(HANDOFF)/simd_array/simd_array.lef $(HANDOFF_TOP)/6_final.def
 	@mkdir -p $(CHECKS_HANDOFF)
 	awk '/^  SIZE/ { right = $$2 } /^  OBS/ { obs = 1 } obs && /RECT  0 0 / { $$4 = right } { print }' $< > $(CHECKS_HANDOFF)/bad_simd_array.lef
-	@if python3 scripts/check_abstract.py $(CHECKS_HANDOFF)/bad_simd_array.lef $(TOP)/6_final.def --pins-on notch \
+	@if python3 scripts/check_abstract.py $(CHECKS_HANDOFF)/bad_simd_array.lef $(HANDOFF_TOP)/6_final.def --pins-on notch \
 	    > $(CHECKS_HANDOFF)/abstract_bad.log; then \
 	  cat $(CHECKS_HANDOFF)/abstract_bad.log; echo "check_abstract passed obstructions over the notch"; exit 1; fi
 	@grep -m 3 -E '^FAIL' $(CHECKS_HANDOFF)/abstract_bad.log
@@ -178,16 +181,16 @@ handoff-liberty-writer: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_ss.lib $(LP)/lane_pai
 # setup arc against the timer's, as built and with the side inputs of the
 # worst paths' gates turned off (a probe; it judges nothing)
 SIDE_ARCS_PORT := axi_rvalid
-handoff-side-arcs: $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(LP)/lane_pair_ss.lib scripts/view_side_arcs.tcl constraints/simd_array.sdc
+handoff-side-arcs: $(HANDOFF_TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(LP)/lane_pair_ss.lib scripts/view_side_arcs.tcl constraints/simd_array.sdc
 	@mkdir -p $(CHECKS_HANDOFF)
-	FINAL=$(TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef PARTITION_LIB=$(LP)/lane_pair_ss.lib \
+	FINAL=$(HANDOFF_TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef PARTITION_LIB=$(LP)/lane_pair_ss.lib \
 	  PORT=$(SIDE_ARCS_PORT) OUT=$(CHECKS_HANDOFF)/side_arcs $(call layout,scripts/view_side_arcs.tcl,$(CHECKS_HANDOFF)/side_arcs.log)
 	@grep -E '^side arcs: [a-z ]+: ' $(CHECKS_HANDOFF)/side_arcs.log
 
 # How far a port's figures depend on the other inputs' slews, at the views'
 # largest data slew (a probe; it judges nothing)
 SLEW_COUPLING_PS := 316
-handoff-slew-coupling: $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP)/views.sdc $(LP)/lane_pair_ss.lib \
+handoff-slew-coupling: $(HANDOFF_TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/views.sdc $(LP)/lane_pair_ss.lib \
                        scripts/view_slew_coupling.tcl
 	@mkdir -p $(CHECKS_HANDOFF)
 	$(TOP_VIEW_RUN) PARTITION_LIB=$(LP)/lane_pair_ss.lib SLEW=$(SLEW_COUPLING_PS) \
@@ -199,17 +202,17 @@ handoff-slew-coupling: $(TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(TO
 # thread count, and another count would route both levels again, so the
 # hand-off stops unless THREADS is the one that built them.
 HANDOFF_LAYOUT := $(LP)/6_final.gds $(LP)/6_final.def $(LP)/6_final.v $(LP)/lane_pair.lef $(LP)/lane_pair_ss.lib \
-  $(LP)/lane_pair_tt.lib $(LP)/lane_pair_ff.lib $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.gds
+  $(LP)/lane_pair_tt.lib $(LP)/lane_pair_ff.lib $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.gds
 
 handoff:
 	@for file in $(HANDOFF_LAYOUT); do \
 	  test -s $$file || { echo "handoff: no $$file; make signoff builds both levels first"; exit 1; }; done
-	@for key in $(LP)/6_final.key $(TOP)/6_final.key; do \
+	@for key in $(LP)/6_final.key $(HANDOFF_TOP)/6_final.key; do \
 	  built=$$(tail -n 1 $$key | awk '{print $$NF}'); \
 	  test "$$built" = "$(THREADS)" || { echo "handoff: $$key was built with THREADS=$$built; run make handoff THREADS=$$built"; exit 1; }; done
 	@status=0; \
 	$(MAKE) handoff-files || status=1; \
 	$(MAKE) handoff-abstracts || status=1; \
 	$(MAKE) handoff-liberty || status=1; \
-	$(MAKE) top-flat-timing || status=1; \
+	$(MAKE) eco-flat-timing || status=1; \
 	exit $$status

@@ -14,8 +14,8 @@ END = "# except: end"
 
 
 def pattern(name):
-    # brackets of bus bits stand for any one character, so the name matches itself
-    return name.replace("\\[", "?").replace("\\]", "?").replace("[", "?").replace("]", "?")
+    # the database escapes a bus bit's brackets; the check names them plainly
+    return name.replace("\\[", "[").replace("\\]", "]")
 
 
 def main():
