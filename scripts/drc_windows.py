@@ -96,9 +96,9 @@ def eco_windows(def_path, changes_path, grid_of):
         for line in handle:
             kind, _, name = line.strip().partition(" ")
             if kind in ("added", "clock"):
-                added.add(name)
+                added.add(name.replace("\\", ""))
             elif kind == "rerouted":
-                rerouted.add(name)
+                rerouted.add(name.replace("\\", ""))
     if not added or not rerouted:
         sys.exit(f"drc windows: {changes_path} names no added cell or no rerouted net")
     text = open(def_path).read()
@@ -106,23 +106,26 @@ def eco_windows(def_path, changes_path, grid_of):
     windows = set()
     found_cells = set()
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for match in re.finditer(r"^- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components, re.M):
+    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components, re.M):
         name = match.group(1).replace("\\", "")
-        if name in added or match.group(1) in added:
+        if name in added:
             found_cells.add(name)
             windows.add(grid_of(int(match.group(3)) / scale, int(match.group(4)) / scale))
     if len(found_cells) != len(added):
         sys.exit(f"drc windows: {len(added) - len(found_cells)} added cells are not placed in {def_path}")
     nets = text[text.index("\nNETS"):text.index("END NETS")]
     found_nets = 0
-    for block in nets.split("\n- ")[1:]:
+    for block in re.split(r"\n\s*- ", nets)[1:]:
         name = block.split(None, 1)[0].replace("\\", "")
         if name not in rerouted:
             continue
         found_nets += 1
-        for wire in re.finditer(r"(?:ROUTED|NEW) \S+(?: \S+)?((?: \( [-\d* ]+ \)(?: \S+)?)+)", block):
+        # a segment's points; RECT and VIRTUAL patches sit at a point already counted
+        for segment in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", block)[1:]:
+            if re.search(r"\b(?:RECT|VIRTUAL|POLYGON)\b", segment):
+                continue
             last = None
-            for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", wire.group(1)):
+            for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", segment):
                 x = last[0] if x == "*" else int(x) / scale
                 y = last[1] if y == "*" else int(y) / scale
                 if last is not None:
