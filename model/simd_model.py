@@ -118,11 +118,17 @@ K_WAIT = 0x05
 K_SYNC = 0x06
 K_STATUS_EXPECT = 0x07
 K_STATUS_CLEAR = 0x08
+K_COUNT_EXPECT = 0x09
 KIND_NAMES = {
     K_END: "END", K_OP: "OP", K_AHB_WRITE: "AHB_WRITE", K_DOORBELL: "DOORBELL",
     K_DOORBELL_ERR: "DOORBELL_ERR", K_WAIT: "WAIT", K_SYNC: "SYNC",
     K_STATUS_EXPECT: "STATUS_EXPECT", K_STATUS_CLEAR: "STATUS_CLEAR",
+    K_COUNT_EXPECT: "COUNT_EXPECT",
 }
+
+# COUNT_EXPECT flags, in field a
+COUNT_ZERO = 1 << 0
+COUNT_STILL = 1 << 1
 
 # AHB registers
 REG_BASE = 0x00
@@ -131,6 +137,7 @@ REG_SHAPE = 0x08
 REG_CTRL = 0x0C
 REG_DOORBELL = 0x10
 REG_STATUS = 0x14
+REG_COUNT = 0x18
 
 # STATUS bits
 ST_CORE_RESET = 1 << 0
@@ -465,7 +472,7 @@ class Item:
             return Item(kind, (word >> 32) & MASK64, word & MASK32)
         if kind == K_AHB_WRITE:
             return Item(kind, (word >> 32) & 0xFF, word & MASK32)
-        if kind == K_STATUS_EXPECT:
+        if kind in (K_STATUS_EXPECT, K_COUNT_EXPECT):
             return Item(kind, (word >> 32) & MASK32, word & MASK32)
         return Item(kind, 0, word & MASK32)
 
@@ -481,6 +488,11 @@ class Item:
             return "WAIT %d" % self.b
         if self.kind == K_STATUS_CLEAR:
             return "STATUS_CLEAR %04x" % self.b
+        if self.kind == K_COUNT_EXPECT:
+            flags = [text for bit, text in ((COUNT_ZERO, "zero"), (COUNT_STILL, "still"))
+                     if self.a is not None and self.a & bit]
+            waiting = " op %d waits" % (self.b - 1) if self.b else ""
+            return "COUNT_EXPECT" + "".join(" " + flag for flag in flags) + waiting
         return name
 
 
@@ -519,6 +531,13 @@ class System:
         self.stretch_ops = False
         self.stretch_frozen = None
         self.since_sync = 0
+        # WAIT_COUNT: banks that the I/O channel may have owned since the last
+        # SYNC, whether an operation may have waited for a bank since reset,
+        # the reads of this stretch and the last read
+        self.bank_touched = [0, 0]
+        self.op_waited = False
+        self.count_pending = []
+        self.count_last = None
 
     # execution
 
@@ -529,16 +548,19 @@ class System:
             while self.ops:
                 index, word, scalar = self.ops[0]
                 op = Op(word)
-                if op.opcode == RELEASE:
-                    if self.owner_io[op.bank]:
-                        break
-                elif op.is_memory() and self.owner_io[op.bank]:
+                needs_bank = op.opcode == RELEASE or op.is_memory()
+                if needs_bank and self.owner_io[op.bank]:
+                    self.op_waited = True
                     break
+                # the bench may run it while the I/O channel still has the bank
+                if needs_bank and self.bank_touched[op.bank]:
+                    self.op_waited = True
                 self.ops.popleft()
                 if self.trace:
                     self.trace("op %d: %s" % (index, disassemble(word, scalar)))
                 if op.opcode == RELEASE:
                     self.owner_io[op.bank] = 1
+                    self.bank_touched[op.bank] = 1
                 else:
                     self.lanes.issue(word, scalar)
                 if self.after_op:
@@ -667,6 +689,7 @@ class System:
         return desc
 
     def _barrier(self):
+        self._finish_counts()
         self.stretch_ops = False
         self.stretch_frozen = None
 
@@ -683,6 +706,7 @@ class System:
         self.epoch += 1
         self.settle = 0
         self.since_sync = 0
+        self.bank_touched = list(self.owner_io)
 
     def status(self):
         word = self.lanes.sticky
@@ -718,7 +742,39 @@ class System:
         self._settled("STATUS_CLEAR")
         self.lanes.sticky &= ~(data & ST_STICKY)
 
+    # WAIT_COUNT reads
+
+    def count_expect(self, item):
+        """Marks a WAIT_COUNT read with the operation that surely waits for its bank.
+
+        An OP item of the same stretch may run before the read, so the flags
+        (count 0, count unchanged since the last read) wait for the barrier.
+        """
+        settled = self.settle <= 0 and not self.stretch_ops
+        waiting = self.ops[0][0] + 1 if settled and self.ops else 0
+        if item.b is None:
+            item.b = waiting
+        elif item.b != waiting:
+            raise ModelError("COUNT_EXPECT names op %d waiting, model has %s"
+                             % (item.b - 1, "op %d" % (waiting - 1) if waiting else "none"))
+        self.count_pending.append((item, self.count_last))
+        self.count_last = (settled and not self.ops, self.ops_pushed)
+
+    def _finish_counts(self):
+        for item, last in self.count_pending:
+            flags = 0
+            if not self.op_waited:
+                flags |= COUNT_ZERO
+            if last is not None and last[0] and last[1] == self.ops_pushed:
+                flags |= COUNT_STILL
+            if item.a is None:
+                item.a = flags
+            elif item.a != flags:
+                raise ModelError("COUNT_EXPECT flags %x, model has %x" % (item.a, flags))
+        self.count_pending = []
+
     def end(self):
+        self._finish_counts()
         if self.ops or self.transfers:
             raise ModelError("END with %d ops and %d transfers waiting"
                              % (len(self.ops), len(self.transfers)))
@@ -753,6 +809,8 @@ class System:
             item.b = self.status_expect(item.a, item.b)
         elif kind == K_STATUS_CLEAR:
             self.status_clear(item.b)
+        elif kind == K_COUNT_EXPECT:
+            self.count_expect(item)
         elif kind == K_END:
             self.end()
         else:

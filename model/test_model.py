@@ -382,6 +382,72 @@ def test_transfers(tally):
     tally.check(not sm.Descriptor(system.desc_regs).bad(), "first_row * 8 + beats = 1024 is good")
 
 
+def test_count_reads(tally):
+    def read(system, flags=None, mark=None):
+        item = sm.Item(sm.K_COUNT_EXPECT, flags, mark)
+        system.count_expect(item)
+        return item
+
+    def gather_back(system, bank):
+        system.ahb_write(sm.REG_BASE, 0x2000)
+        system.ahb_write(sm.REG_STRIDE, 0x80)
+        system.ahb_write(sm.REG_SHAPE, 1 << 16 | 8)
+        system.ahb_write(sm.REG_CTRL, bank << 8 | 1 << 10)
+        system.doorbell(False)
+
+    system = fresh_system()
+    first = read(system)
+    system.wait(8)
+    tally.check(first.a == sm.COUNT_ZERO and first.b == 0, "count 0 before any operation meets a released bank")
+
+    # a load on a released bank: every settled read names it
+    system.push_op(op(sm.RELEASE, bank=1), 0)
+    system.push_op(op(sm.MOV, rd=1, asel=sm.ASEL_MEM, bank=1, addr=0), 0)
+    early = read(system)
+    system.wait(100)
+    waiting = [read(system), read(system)]
+    system.wait(1000)
+    waiting.append(read(system))
+    tally.check(early.b == 0 and early.a == 0, "a read in the stretch of the waiting op names none")
+    tally.check([item.b for item in waiting] == [2, 2, 2], "settled reads name op 1 as waiting")
+    gather_back(system, 1)
+    after = read(system)
+    system.sync()
+    tally.check(after.b == 0 and after.a == 0, "read after the bank returned")
+
+    # reads with no operation between them keep the count
+    quiet = [read(system)]
+    system.wait(300)
+    quiet.append(read(system))
+    system.wait(8)
+    quiet.append(read(system))
+    system.push_op(op(sm.MOV, rd=2, ra=1), 0)
+    system.wait(8)
+    tally.check([item.a for item in quiet] == [0, sm.COUNT_STILL, 0],
+                "still flags with an OP after the last read: %s" % [item.a for item in quiet])
+
+    # a load on a bank that came back in the same stretch may still have waited
+    system = fresh_system()
+    system.push_op(op(sm.RELEASE, bank=0), 0)
+    gather_back(system, 0)
+    system.push_op(op(sm.MOV, rd=1, asel=sm.ASEL_MEM, bank=0, addr=0), 0)
+    late = read(system)
+    system.wait(8)
+    tally.check(late.a == 0, "a load behind a returned bank may have waited")
+    system.sync()
+    system.push_op(op(sm.MOV, rd=1, asel=sm.ASEL_MEM, bank=0, addr=0), 0)
+    tally.check(not system.bank_touched[0], "SYNC with the bank back clears the touched bank")
+
+    # a replayed read whose flags differ from the model's is refused
+    refused = False
+    try:
+        read(system, sm.COUNT_ZERO, 0)
+        system.wait(8)
+    except sm.ModelError:
+        refused = True
+    tally.check(refused, "COUNT_EXPECT with a zero flag after a wait is refused")
+
+
 def test_committed_cases(tally):
     import case_files
     import gen_cases
@@ -413,7 +479,7 @@ def main():
     tally = Tally()
     tests = [test_fma_against_libm, test_zero_signs, test_compare_minmax, test_conversions,
              test_issue_and_predication, test_neighbor, test_reductions, test_transfers,
-             test_committed_cases]
+             test_count_reads, test_committed_cases]
     for test in tests:
         try:
             test(tally)
