@@ -14,7 +14,7 @@ RTL change
 ----------
 
 The change is a patch, ``eco/wait_count.patch``, that ``make`` applies to a
-copy of the RTL, testbench and tests under ``build/eco/src``. It touches
+copy of the RTL, testbench and tests under ``build/simd_array_eco/src``. It touches
 four top-level modules.
 
 .. list-table::
@@ -116,9 +116,18 @@ synthesis (``equiv``) and against the patched RTL (``rtl``).
 Tests
 -----
 
-The patch carries the new bench runs and the extended unit tests of the
-crossing and the AHB slave. The bench runs check the count against the
-model over ``banks`` and ``workload``; reads in mid-count at several
-``hclk`` phases; a core reset, an ``axi_aresetn`` and a fabric reset, each
-alone in mid-count; a read in the first cycle after each reset ends; and a
-read that meets a core reset.
+The patch carries the bench's checks of the count and the extended unit
+test of the crossing, the AHB slave and the count (``tests/unit/ctrl``).
+Sign-off takes twelve bench runs at most, and the release's bench has
+twelve, so the checks go into the existing runs: every run checks each
+count read against the bounds of ``doc/interface.rst`` and the access
+rules of offset 0x18; ``banks`` and ``workload`` read the count where the
+model (``model/gen_cases.py --count-reads``) says it is 0, unchanged, or
+growing with one waiting operation; the second ``banks`` run has ``hclk``
+0.2% slow, so that its reads meet the crossing at every phase;
+``reset_core``, ``reset_axi`` and ``reset_fabric`` read the count in
+mid-count around each reset alone, in the first ``hclk`` cycle after it,
+and while a read meets it at 16 phases of the handshake. The unit test
+checks the count exactly, cycle by cycle, and its wrap from 2^32 - 1 to 0,
+which no bench run reaches. ``tb/README.rst`` in the patched copy lists
+what the bench cannot see.

@@ -574,6 +574,8 @@ their unlisted bits read as 0.
      - ``op_idle``
      - the issue queue is empty and no operation is in flight
 
+Bits 31:14 of STATUS read as 0.
+
 Doorbell, status and the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -616,16 +618,19 @@ leaves it counting.
 A WAIT_COUNT read crosses to the core as a STATUS read does. The core takes
 the count in the ``clk`` cycle in which the command reaches it, without
 that cycle's own increment, and that cycle lies after the read's address
-phase and before its last wait state. So for two reads with no core reset
-between them, taken with address phases A1 and A2 and last wait states E1
-and E2, the second count less the first (modulo 2^32) is at most the number
-of ``clk`` edges from A1 to E2. If one operation waits for its bank
-throughout, it is also at least the number of ``clk`` edges from E1 to A2,
-less one.
+phase and before its last wait state. Take A as the rising ``hclk`` edge
+that starts a read's address phase and E as the rising ``hclk`` edge that
+ends its last wait state. For two reads with no core reset between them,
+the second count less the first (modulo 2^32) is at most the number of
+rising ``clk`` edges from A1 to E2. If the same operation waits for its bank
+at both reads and all the time between them, it is also at least the number
+of rising ``clk`` edges strictly between E1 and A2, less one.
 
 The slave sees the core's reset through a synchronizer, as STATUS
-``core_reset`` shows it, which lags ``rst_n`` and ``axi_aresetn`` by 2 to 3
-``hclk`` cycles on entry and on exit. While the slave sees the core in
+``core_reset`` shows it: 2 to 3 ``hclk`` cycles after the core's reset
+starts (``rst_n`` or ``axi_aresetn`` going low), and 2 to 3 ``hclk`` cycles
+after it ends, which is 4 ``clk`` cycles after ``rst_n`` rises, or later
+while the drain runs. While the slave sees the core in
 reset, a WAIT_COUNT read returns 0 after one wait state without crossing. A
 read that meets a core reset, one whose address phase comes before the
 slave sees the reset and whose answer has not returned by then, returns
