@@ -152,9 +152,9 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
+# The two function runs are mostly mutants, and go side by side.
 ci: tools-present
-	$(MAKE) signoff-design
-	$(MAKE) eco-design
+	$(MAKE) -j 2 signoff-design eco-design
 	$(MAKE) eco-unit
 	$(MAKE) unit
 	$(MAKE) test-flow

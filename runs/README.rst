@@ -523,3 +523,21 @@ partitions' or the taps'.
      - not global-routed again
      - 0
      - 4,328
+   * - ``2026-12-21-eco-wait-count`` (``61e4037``, both levels built again from synthesis; the same files as release 1.0.3)
+     - ``simd_array``
+     - GDS; 160 stage figures equal to a build of ``90e7ef5``
+     - +40.1 (ECO stage)
+     - 0
+     - +10.2 (ECO stage)
+     - 0 (2,118 edges over the adjusted capacity)
+     - 0
+     - 4,232
+   * - ``2026-12-21-eco-wait-count`` (``cd74784``, working build, the WAIT_COUNT ECO on release 1.0.3's final top)
+     - ``simd_array`` ECO
+     - sign-off: every check but ``frozen`` (``except`` names) and ``record`` (no row yet)
+     - +53.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - not global-routed again
+     - 0
+     - 4,276
