@@ -274,11 +274,13 @@ def port_budgets(config_path):
     configuration and the limits that it includes."""
     config = tomllib.loads(read_file(config_path))
     ports = list(config.get("timing", {}).get("port", []))
-    include = config.get("include")
+    include = config.get("include") or []
     limits = {}
-    if include:
-        limits = tomllib.loads(read_file(include))
-        ports += limits.get("timing", {}).get("port", [])
+    for path in [include] if isinstance(include, str) else include:
+        included = tomllib.loads(read_file(path))
+        ports += included.get("timing", {}).get("port", [])
+        if path.endswith(".limits.toml"):
+            limits = included
     budgets = {}
     for port in ports:
         if "func" in port.get("modes", []):
