@@ -94,6 +94,7 @@ unchanged.
      - every net with a new, lost or moved pin loses its wires and is routed again, by incremental global routing and detailed routing; the rest keep their wires
    * - final
      - the base flow's final stage (fill, pins to the outline and their check, DEF, netlist), the GDS merge with the release's partition GDS, and views
+
 Sign-off configuration
 ----------------------
 

@@ -92,6 +92,24 @@ for the cone comparison, 2 s for the final stage and 17 s for the GDS,
 about 4.7 minutes, where the top's own layout takes 662 s (floorplan to
 GDS at ``90e7ef5``, of which 556 s is routing).
 
+Drc windows
+-----------
+
+The drc check runs its deck on a sample of the die's 10 um windows, 265 of
+1,325 a run, and ``--seed`` draws another sample. ``make`` rebuilds the
+ECO's files byte for byte (the clean-checkout run gave the same DEF
+``e2bd9d3f6e45``, netlist ``b59f83186ed9`` and GDS ``c67a974eeb0b``), so
+draws on the working build judge the release's layout. ``scripts/drc_windows.py
+--eco`` finds the windows that hold a cell that the ECO added or a wire of
+a net that it routed again: 56. The ECO sign-off run's own draw covered 47
+of them; seeds 1, 2 and 3 (``--only drc --seed N``) covered 50, 43 and 50,
+and the four draws together covered all 56 (47, then 53, 54 and 56). Every draw
+passed, with no marker beyond the rules that stock blocks break too::
+
+    drc windows: all 4 runs: 503 distinct windows of 1325 (38.0%)
+    drc windows: 1039 of the 1325 windows overlap the die's outline; the runs covered 48.4% of those
+    drc windows: the ECO touched 56 windows; the runs covered 56, 0 not covered
+
 What failed on the way
 ----------------------
 

@@ -541,3 +541,12 @@ partitions' or the taps'.
      - not global-routed again
      - 0
      - 4,276
+   * - ``2026-12-21-release-1.1`` (``76169f2``, clean checkout, sign-off of both levels and the ECO; release run of the ECO top)
+     - ``simd_array`` ECO
+     - signed off, release run passed
+     - +53.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - not global-routed again (the ECO's nets routed incrementally)
+     - 0
+     - 4,276

@@ -38,3 +38,23 @@ simd_array,setup_slack_ns,0.053005
 simd_array,synth_cells,16113
 simd_array,timed_endpoints,28044
 simd_array,wire_length_um,623703
+simd_array-eco,bench_beats_per_cycle,1
+simd_array-eco,bench_cycles,23466
+simd_array-eco,bench_fma_per_cycle,16
+simd_array-eco,bench_handover_cycles,1
+simd_array-eco,bench_op_to_result_cycles,15
+simd_array-eco,bench_workload_from_ns,1838.7
+simd_array-eco,bench_workload_to_ns,21041.2
+simd_array-eco,cell_area_um2,4275.57
+simd_array-eco,core_area_um2,128113
+simd_array-eco,die_area_um2,128113
+simd_array-eco,excepted_endpoints,576
+simd_array-eco,exceptions,8
+simd_array-eco,hold_slack_ns,0.0091
+simd_array-eco,max_delays_ns,1.111
+simd_array-eco,period_ns,1.111
+simd_array-eco,power_mw,258.985
+simd_array-eco,setup_slack_ns,0.053596
+simd_array-eco,synth_cells,16187
+simd_array-eco,timed_endpoints,28326
+simd_array-eco,wire_length_um,627623
