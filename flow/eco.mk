@@ -9,8 +9,7 @@ ECO_PATCH := eco/wait_count.patch
 ECO_SIGNOFF := build/signoff/simd_array_eco
 ECO_SOURCES := design.json $(sort $(shell find rtl tb tests designs -type f))
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-frozen eco-signoff eco-checks eco-flat-timing eco-unit \
-        eco-integration-tables
+.PHONY: eco-source eco-synth eco-layout eco-final eco-frozen eco-signoff eco-checks eco-flat-timing eco-unit
 
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO)/1_synth.v
@@ -113,7 +112,3 @@ eco-checks: $(ECO_SRC)/design.json
 # The unit tests that the patch extends, on the patched copy
 eco-unit: eco-source
 	BUILD_DIR=$(abspath build/unit/eco_ctrl) bash $(ECO_SRC)/tests/unit/ctrl/run.sh
-
-# The integration notes' tables from the ECO top, for release 1.1
-eco-integration-tables:
-	$(MAKE) integration-tables $(ECO_CHECKS) TOP_SIGNOFF_RUN=$(ECO_SIGNOFF) BUILD_COMMIT=$(BUILD_COMMIT)
