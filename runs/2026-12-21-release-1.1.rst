@@ -6,7 +6,9 @@ Release 1.1 is commit ``b6f7bf0``, and its stage inputs are those of
 target for the integration tables and the CI target's side-by-side
 function runs, and change no file that a stage's key reads; ``ec66d72``
 had the tables' target in ``flow/eco.mk``, which the ECO stage's key
-reads, and ``b6f7bf0`` moved it out. It adds one register,
+reads, and ``b6f7bf0`` moved it out. With ``a13c2bd`` checked out in the clean
+checkout, all 29 stage keys of its build were made again and none
+changed. It adds one register,
 WAIT_COUNT at AHB offset 0x18 (``doc/interface.rst``), to release 1.0.3 as
 an ECO on its routed top (``doc/eco.rst``). The release's RTL, flow scripts
 and layouts are those of release 1.0.3, and ``make`` still rebuilds them;
