@@ -142,7 +142,7 @@ BUILD_COMMIT=76169f2``), and the README's picture is the ECO top.
 
 CI on a fresh clone of ``ca35571``, which adds only the side-by-side
 function runs to the Makefile's CI target, passed in 835 s with the sign-off
-run beside it.
+run beside it, and CI on a fresh clone of ``210bae7`` passed in 809 s.
 
 What stays open
 ---------------
