@@ -154,3 +154,16 @@ paths, the power and the drop are estimates. The bench bounds the count
 within about 14 cycles and reads counts up to about 12,000, so bits 0 to 3
 and 14 to 31 of the count are checked only by the unit test and by
 equivalence (``tb/README.rst`` of the patched copy).
+
+After the release
+-----------------
+
+A read of the change found two net walks in ``scripts/eco_cones.py`` that
+repeated one another, three scans of every cell for a register by name, a
+line that did nothing, and in ``flow/simd_array/functional_eco.tcl`` an
+unused proc and variable and a net lookup written twice. The next commit
+mends them. Both scripts are inputs of the ECO's stages, which were made
+again on the working build: ``cones.tcl`` is the same file as the release
+run's, and the ECO stage wrote the same database (sha256 ``74af5d8f599b``),
+so the final stage did not run again and the DEF, netlist and GDS are
+release 1.1's.

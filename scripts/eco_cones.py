@@ -66,7 +66,6 @@ def compile_function(text, inputs):
     if unknown or re.search(r"[^\w\s()!*+^&|]", text):
         raise NetlistError("function %r is not read" % text)
     expression = text.replace('!', '~').replace('*', '&').replace('+', '|')
-    expression = re.sub(r'\b0\b', '0', expression)
     expression = re.sub(r'\b1\b', 'MASK', expression)
     for name in sorted(names, key=len, reverse=True):
         expression = re.sub(r'\b%s\b' % name, 'values[%r]' % name, expression)
@@ -255,34 +254,29 @@ def leaf_value(key):
     return random.Random(seed).getrandbits(PATTERNS)
 
 
-class Values:
+def leaf_of(netlist, net):
+    """A net's leaf (port, register output, clock gate or partition pin), or
+    None where logic drives it."""
+    source = netlist.driver.get(net)
+    if source is None:
+        netlist.fail("net %s has no driver" % net)
+    if source[0] == 'port':
+        return ('port', source[2])
+    kind = netlist.kind(source[1])
+    if kind == 'logic':
+        return None
+    if kind == 'register':
+        return ('register', register_key(source[1]), source[2])
+    return (kind, source[1], source[2])
+
+
+class NetWalk:
+    """A figure of every net, from its leaf or from its driver's inputs,
+    found depth first without recursion and kept."""
+
     def __init__(self, netlist):
         self.netlist = netlist
         self.memo = {}
-        self.functions = {}
-
-    def leaf(self, net):
-        source = self.netlist.driver.get(net)
-        if source is None:
-            self.netlist.fail("net %s has no driver" % net)
-        if source[0] == 'port':
-            return ('port', source[2])
-        kind = self.netlist.kind(source[1])
-        if kind == 'logic':
-            return None
-        if kind == 'register':
-            return ('register', register_key(source[1]), source[2])
-        return (kind, source[1], source[2])
-
-    def function(self, master, pin):
-        if (master, pin) not in self.functions:
-            lib_pins = self.netlist.liberty[master]
-            text = lib_pins[pin].get('function')
-            if text is None:
-                self.netlist.fail("%s/%s has no function" % (master, pin))
-            inputs = [name for name, entry in lib_pins.items() if entry.get('direction') == 'input']
-            self.functions[(master, pin)] = compile_function(text, inputs)
-        return self.functions[(master, pin)]
 
     def net(self, net):
         stack = [net]
@@ -291,50 +285,9 @@ class Values:
             if top in self.memo:
                 stack.pop()
                 continue
-            found = self.leaf(top)
+            found = leaf_of(self.netlist, top)
             if found is not None:
-                self.memo[top] = leaf_value(found)
-                stack.pop()
-                continue
-            cell = self.netlist.driver[top][1]
-            pending = [value for value in self.netlist.cell_inputs[cell].values() if value not in self.memo]
-            if pending:
-                stack.extend(pending)
-                continue
-            master = self.netlist.cells[cell][0]
-            values = {pin: self.memo[input_net] for pin, input_net in self.netlist.cell_inputs[cell].items()}
-            self.memo[top] = eval(self.function(master, self.netlist.driver[top][2]), {'MASK': MASK, 'values': values})
-            stack.pop()
-        return self.memo[net]
-
-
-def matches(name, pattern):
-    """Glob match in which brackets stand for themselves, as in bus bits."""
-    literal = re.sub(r'[\[\]]', lambda found: '[' + found.group(0) + ']', pattern)
-    return fnmatch.fnmatchcase(name, literal)
-
-
-class Structure:
-    """A net's structure: its leaf, or its driver's Liberty function over the
-    structures of its inputs. Buffers are looked through, so that a net
-    behind the flow's repair buffers has the structure of the net before
-    them. Equal structures are equal logic."""
-
-    def __init__(self, netlist, values):
-        self.netlist = netlist
-        self.values = values
-        self.memo = {}
-
-    def net(self, net):
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in self.memo:
-                stack.pop()
-                continue
-            found = self.values.leaf(top)
-            if found is not None:
-                self.memo[top] = found
+                self.memo[top] = self.of_leaf(found)
                 stack.pop()
                 continue
             cell = self.netlist.driver[top][1]
@@ -343,17 +296,58 @@ class Structure:
             if pending:
                 stack.extend(pending)
                 continue
-            master = self.netlist.cells[cell][0]
-            text = self.netlist.liberty[master][self.netlist.driver[top][2]].get('function')
-            if text is None:
-                self.netlist.fail("%s/%s has no function" % (master, self.netlist.driver[top][2]))
-            if re.fullmatch(r'\(?A\)?', text.strip()):
-                self.memo[top] = self.memo[inputs['A']]
-            else:
-                key = (text,) + tuple((pin, self.memo[each]) for pin, each in sorted(inputs.items()))
-                self.memo[top] = ('logic', hashlib.sha1(repr(key).encode()).hexdigest())
+            self.memo[top] = self.of_cell(cell, self.netlist.driver[top][2], inputs)
             stack.pop()
         return self.memo[net]
+
+    def function_text(self, cell, pin):
+        master = self.netlist.cells[cell][0]
+        text = self.netlist.liberty[master][pin].get('function')
+        if text is None:
+            self.netlist.fail("%s/%s has no function" % (master, pin))
+        return text
+
+
+class Values(NetWalk):
+    """A net's values under the random patterns at the leaves."""
+
+    def __init__(self, netlist):
+        super().__init__(netlist)
+        self.functions = {}
+
+    def of_leaf(self, found):
+        return leaf_value(found)
+
+    def of_cell(self, cell, pin, inputs):
+        master = self.netlist.cells[cell][0]
+        if (master, pin) not in self.functions:
+            names = [name for name, entry in self.netlist.liberty[master].items() if entry.get('direction') == 'input']
+            self.functions[(master, pin)] = compile_function(self.function_text(cell, pin), names)
+        values = {name: self.memo[each] for name, each in inputs.items()}
+        return eval(self.functions[(master, pin)], {'MASK': MASK, 'values': values})
+
+
+def matches(name, pattern):
+    """Glob match in which brackets stand for themselves, as in bus bits."""
+    literal = re.sub(r'[\[\]]', lambda found: '[' + found.group(0) + ']', pattern)
+    return fnmatch.fnmatchcase(name, literal)
+
+
+class Structure(NetWalk):
+    """A net's structure: its leaf, or its driver's Liberty function over the
+    structures of its inputs. Buffers are looked through, so that a net
+    behind the flow's repair buffers has the structure of the net before
+    them. Equal structures are equal logic."""
+
+    def of_leaf(self, found):
+        return found
+
+    def of_cell(self, cell, pin, inputs):
+        text = self.function_text(cell, pin)
+        if re.fullmatch(r'\(?A\)?', text.strip()):
+            return self.memo[inputs['A']]
+        key = (text,) + tuple((name, self.memo[each]) for name, each in sorted(inputs.items()))
+        return ('logic', hashlib.sha1(repr(key).encode()).hexdigest())
 
 
 def clock_source(netlist, net):
@@ -417,6 +411,8 @@ def main():
         new_values = Values(new)
         old_endpoints = endpoints(old, arguments.skip_port)
         new_endpoints = endpoints(new, arguments.skip_port)
+        new_cells = {register_key(cell) if new.kind(cell) == 'register' else cell: cell
+                     for cell in new.cells if new.kind(cell) in ('register', 'gate')}
         old_names = {}
         for name in old.cells:
             if old.kind(name) in ('register', 'gate'):
@@ -427,8 +423,8 @@ def main():
             raise NetlistError("registers or gates removed by the change are not handled: %s" % ", ".join(removed[:5]))
         added = sorted(set(new_endpoints) - set(old_endpoints))
 
-        old_structure = Structure(old, old_values)
-        new_structure = Structure(new, new_values)
+        old_structure = Structure(old)
+        new_structure = Structure(new)
         listed = [line.split('#')[0].strip() for line in open(arguments.changed)]
         listed = [pattern for pattern in listed if pattern]
         matched = set()
@@ -458,7 +454,7 @@ def main():
         for name in sorted(set(new_endpoints) & set(old_endpoints)):
             if name.startswith('port ') or name not in old_names:
                 continue
-            new_cell = [cell for cell in new.cells if (register_key(cell) if new.kind(cell) == 'register' else cell) == name][0]
+            new_cell = new_cells[name]
             if clock_source(old, old.cell_inputs[old_names[name]]['CLK']) != \
                     clock_source(new, new.cell_inputs[new_cell]['CLK']):
                 raise NetlistError("the clock of %s changes" % name)
@@ -480,7 +476,7 @@ def main():
         references = {}
         stack = [net for _, _, net in changed]
         for name in added:
-            cell = [cell for cell in new.cells if (register_key(cell) if new.kind(cell) == 'register' else cell) == name][0]
+            cell = new_cells[name]
             stack.extend(net for pin, net in new.cell_inputs[cell].items() if pin not in ('CLK',))
         while stack:
             net = stack.pop()
@@ -519,7 +515,7 @@ def main():
     lines.append("}")
     lines.append("set eco_registers {")
     for name in added:
-        cell = [cell for cell in new.cells if (register_key(cell) if new.kind(cell) == 'register' else cell) == name][0]
+        cell = new_cells[name]
         master = new.cells[cell][0]
         pins = []
         for pin, net in sorted(new.cell_inputs[cell].items()):

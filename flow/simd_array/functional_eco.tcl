@@ -25,7 +25,6 @@ source $::env(CONES)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set start_cells [llength [$block getInsts]]
 
 # Start state
 set start_location {}
@@ -58,20 +57,21 @@ proc find_register {name} {
   dict get $::registers $key
 }
 
-proc buffer_cell {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-
 # Nets of the routed netlist
 #
 # The cones read nets of the routed netlist that carry the same logic, each
 # given with its equals (the same signal behind buffers). A pin takes the
 # first of them until the new cell is placed, and then the one whose driver
 # is nearest.
-proc routed_net {name} {
+proc find_routed_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+  return $net
+}
+
+proc routed_net {name} {
+  set net [find_routed_net $name]
   if {$net eq "NULL"} { error "eco: no net $name in the database" }
   return $net
 }
@@ -371,8 +371,7 @@ foreach entry $choices {
   set best ""
   foreach name $names {
     # an equal that the sweep removed is no longer a choice
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+    set net [find_routed_net $name]
     if {$net eq "NULL"} continue
     lassign [driver_center $net] nx ny
     set distance [expr {abs($nx - $x) + abs($ny - $y)}]
