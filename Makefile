@@ -15,11 +15,48 @@ include flow/asap7.mk
 include tools/tools.mk
 
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-LANE_PAIR_RTL := $(call json_files,designs/lane_pair.json)
-TOP_RTL := $(call json_files,design.json)
+# Speed grade
+#
+# Release 1.1's 900 MHz grade builds in build/ from constraints/ and the
+# settings under flow/. GRADE=1ghz builds the 1 GHz grade in build/1ghz/ from
+# constraints/1ghz/, with the settings of flow/1ghz/ read after the 900 MHz
+# ones. The grade's top comes from release 1.1's patched copy of the sources
+# (flow/eco.mk).
+GRADE :=
+PATCHED_SRC := build/simd_array_eco/src
+ifeq ($(GRADE),)
+BUILD := build
+SDC_DIR := constraints
+GRADE_NAME :=
+GRADE_SDC :=
+unexport GRADE_SETTINGS
+else
+BUILD := build/$(GRADE)
+SDC_DIR := constraints/$(GRADE)
+GRADE_NAME := _$(GRADE)
+GRADE_SDC := $(SDC_DIR)/period.sdc
+export GRADE_SETTINGS := flow/$(GRADE)
+endif
 
-LP := build/lane_pair
-TOP := build/simd_array
+LANE_PAIR_RTL := $(call json_files,designs/lane_pair.json)
+ifeq ($(GRADE),)
+TOP_RTL := $(call json_files,design.json)
+TOP_SYNTH_INPUTS := $(TOP_RTL)
+else
+TOP_RTL = $(if $(wildcard $(PATCHED_SRC)/design.json),$(call json_files,$(PATCHED_SRC)/design.json))
+TOP_SYNTH_INPUTS := $(PATCHED_SRC)/design.json
+endif
+
+LP := $(BUILD)/lane_pair
+TOP := $(BUILD)/simd_array
+LP_SDC := $(SDC_DIR)/lane_pair.sdc
+LP_SDC_FILES := $(LP_SDC) $(GRADE_SDC)
+LP_SETTINGS := flow/lane_pair/settings.tcl $(if $(GRADE),$(GRADE_SETTINGS)/lane_pair/settings.tcl)
+TOP_SDC := $(SDC_DIR)/simd_array.sdc $(SDC_DIR)/simd_array_crossings.sdc $(GRADE_SDC)
+TOP_SYNTH_SDC := $(SDC_DIR)/simd_array.sdc
+TOP_SETTINGS := flow/simd_array/settings.tcl $(if $(GRADE),$(GRADE_SETTINGS)/simd_array/settings.tcl)
+LP_RUN := build/signoff/lane_pair$(GRADE_NAME)
+TOP_RUN ?= build/signoff/simd_array$(GRADE_NAME)
 FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: all signoff pictures lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
@@ -49,29 +86,29 @@ endef
 timed = SECONDS=0; $(2); echo "$(1) $$SECONDS s" >> $(@D)/times.txt
 
 # lane_pair synthesis
-$(LP)/1_synth.key: $(LANE_PAIR_RTL) constraints/lane_pair.sdc tools/synth.tcl flow/asap7.mk tools/tools.mk FORCE
+$(LP)/1_synth.key: $(LANE_PAIR_RTL) $(LP_SDC_FILES) tools/synth.tcl flow/asap7.mk tools/tools.mk FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(DONT_USE))
 
 $(LP)/1_synth.v: $(LP)/1_synth.key
-	$(call timed,synth,TOP=lane_pair OUT=$(LP)/1_synth SDC=constraints/lane_pair.sdc RTL="$(LANE_PAIR_RTL)" BLACKBOX= \
+	$(call timed,synth,TOP=lane_pair OUT=$(LP)/1_synth SDC=$(LP_SDC) RTL="$(LANE_PAIR_RTL)" BLACKBOX= \
 	  $(call synthesize,$(LP)/1_synth.log))
 
 # lane_pair floorplan: SRAM columns, rows and taps, power grid, pins, scan swap
-$(LP)/2_floorplan.key: $(LP)/1_synth.v constraints/lane_pair.sdc flow/lane_pair/settings.tcl flow/lane_pair/floorplan.tcl \
+$(LP)/2_floorplan.key: $(LP)/1_synth.v $(LP_SDC_FILES) $(LP_SETTINGS) flow/lane_pair/floorplan.tcl \
                        flow/scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
 
 $(LP)/2_floorplan.odb: $(LP)/2_floorplan.key
-	$(call timed,floorplan,NETLIST=$(LP)/1_synth.v SDC=constraints/lane_pair.sdc OUT=$(LP)/2_floorplan \
+	$(call timed,floorplan,NETLIST=$(LP)/1_synth.v SDC=$(LP_SDC) OUT=$(LP)/2_floorplan \
 	  $(call layout,flow/lane_pair/floorplan.tcl,$(LP)/2_floorplan.log))
 
 # lane_pair placement: global placement, scan chains, repair, legal placement
-$(LP)/3_place.key: $(LP)/2_floorplan.odb constraints/lane_pair.sdc flow/lane_pair/settings.tcl flow/lane_pair/place.tcl \
+$(LP)/3_place.key: $(LP)/2_floorplan.odb $(LP_SDC_FILES) $(LP_SETTINGS) flow/lane_pair/place.tcl \
                    flow/lane_pair/report.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(THREADS))
 
 $(LP)/3_place.odb: $(LP)/3_place.key
-	$(call timed,place,FLOORPLAN=$(LP)/2_floorplan.odb SDC=constraints/lane_pair.sdc OUT=$(LP)/3_place \
+	$(call timed,place,FLOORPLAN=$(LP)/2_floorplan.odb SDC=$(LP_SDC) OUT=$(LP)/3_place \
 	  $(call layout,flow/lane_pair/place.tcl,$(LP)/3_place.log))
 	@grep '^figure' $(LP)/3_place.log
 
@@ -79,13 +116,30 @@ $(LP)/2_floorplan.def: $(LP)/2_floorplan.odb
 $(LP)/3_place.def $(LP)/3_place.v: $(LP)/3_place.odb
 
 # simd_array synthesis, with the partition as a box
-$(TOP)/1_synth.key: $(TOP_RTL) constraints/simd_array.sdc constraints/simd_array_crossings.sdc tools/synth.tcl \
+$(TOP)/1_synth.key: $(TOP_SYNTH_INPUTS) $(TOP_SDC) tools/synth.tcl \
                     flow/asap7.mk tools/tools.mk FORCE
-	$(call stage_key,$(TOOL_VERSIONS) $(DONT_USE))
+	$(call stage_key,$(TOOL_VERSIONS) $(DONT_USE)$(if $(GRADE), $(shell cat $(TOP_RTL) | sha256sum)))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.key
-	$(call timed,synth,TOP=simd_array OUT=$(TOP)/1_synth SDC=constraints/simd_array.sdc RTL="$(TOP_RTL)" BLACKBOX=lane_pair \
+	$(call timed,synth,TOP=simd_array OUT=$(TOP)/1_synth SDC=$(TOP_SYNTH_SDC) RTL="$(TOP_RTL)" BLACKBOX=lane_pair \
 	  $(call synthesize,$(TOP)/1_synth.log))
+
+# The grade's design files for sign-off: the partition's bench and the top
+# from release 1.1's patched copy, the core clock at the grade's period
+GRADE_DESIGNS := $(BUILD)/designs/lane_pair.json $(BUILD)/designs/simd_array.json
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_DESIGNS)
+
+$(BUILD)/designs/lane_pair.json: designs/lane_pair.json $(GRADE_SDC) scripts/grade_design.py $(PATCHED_SRC)/design.json
+	@test -n "$(GRADE)" || { echo "grade-designs: name the grade, as GRADE=1ghz"; exit 1; }
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@ --period-sdc $(GRADE_SDC) --bench-prefix $(PATCHED_SRC)/
+
+$(BUILD)/designs/simd_array.json: $(PATCHED_SRC)/design.json $(GRADE_SDC) scripts/grade_design.py
+	@test -n "$(GRADE)" || { echo "grade-designs: name the grade, as GRADE=1ghz"; exit 1; }
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@ --period-sdc $(GRADE_SDC)
 
 # Picture of the placed partition
 image: $(LP)/3_place.png

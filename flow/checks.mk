@@ -2,7 +2,7 @@
 # prints PASS or FAIL and its figures, and fails when it cannot run. Each
 # NAME-bad target shows the check failing on a small bad input.
 
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 SRAM_MODEL := rtl/macros/fakeram7_128x64.sv
 PARTITION_NETLIST := $(LP)/6_final.v
@@ -90,7 +90,7 @@ slvt-share-bad:
 	@echo "slvt-share refused tests/cases/bad_slvt_lane_pair.def, as it must"
 
 # Static IR drop shared between the levels, from both sign-off reports
-SIGNOFF_REPORTS := build/signoff/lane_pair/report.json build/signoff/simd_array/report.json
+SIGNOFF_REPORTS := $(LP_RUN)/report.json $(TOP_RUN)/report.json
 
 ir-split:
 	@python3 scripts/ir_split.py $(SIGNOFF_REPORTS)
@@ -106,10 +106,9 @@ ir-split-bad:
 
 # Skew at port registers and across the partition boundary, against the
 # specification's limit. TOP_RUN names the top's sign-off run.
-TOP_RUN ?= build/signoff/simd_array
 SKEW_INPUTS = DEF=$(TOP)/6_final.def LEFS="$(LEFS) $(PARTITION_LEF)" LIBS="$(filter-out $(SRAM_LIB),$(LIBS_SS))" \
-  PARTITION_LIB=$(LP)/lane_pair_ss.lib SDC="constraints/simd_array_func.sdc" SPEF=$(TOP_RUN)/parasitics/SS.spef
-SKEW_REPORTS = PARTITION_REPORT=build/signoff/lane_pair/report.json TOP_REPORT=$(TOP_RUN)/report.json
+  PARTITION_LIB=$(LP)/lane_pair_ss.lib SDC="$(SDC_DIR)/simd_array_func.sdc" SPEF=$(TOP_RUN)/parasitics/SS.spef
+SKEW_REPORTS = PARTITION_REPORT=$(LP_RUN)/report.json TOP_REPORT=$(TOP_RUN)/report.json
 
 port-skew:
 	@$(SKEW_INPUTS) $(SKEW_REPORTS) OUT=$(CHECKS)/skew bash scripts/port_skew.sh
@@ -137,8 +136,8 @@ port-skew-bad:
 # cannot tell which commit made it, so BUILD_COMMIT must name it (make
 # doc-tables BUILD_COMMIT=1e1c134).
 BUILD_COMMIT ?=
-TOP_SIGNOFF_RUN := build/signoff/simd_array
-PARTITION_SIGNOFF_RUN := build/signoff/lane_pair
+TOP_SIGNOFF_RUN := $(TOP_RUN)
+PARTITION_SIGNOFF_RUN := $(LP_RUN)
 BUS_TABLES := $(TOP)/bus_report
 LAYER_TABLES := $(TOP)/layer_use
 PORT_TABLES := $(TOP)/port_report
@@ -181,7 +180,7 @@ bus-plan: bus-report layer-use latency-netlist
 port-report:
 	@python3 scripts/doc_tables.py signed $(TOP)/6_final.def $(TOP_SIGNOFF_RUN)/report.json || \
 	  { echo "port-report: the sign-off run in $(TOP_SIGNOFF_RUN) did not take $(TOP)/6_final.def"; exit 1; }
-	@LAYOUT=$(TOP)/6_final.odb TABLES=$(PORT_TABLES) $(TOP_VIEWS) SDC=constraints/simd_array_func.sdc \
+	@LAYOUT=$(TOP)/6_final.odb TABLES=$(PORT_TABLES) $(TOP_VIEWS) SDC=$(SDC_DIR)/simd_array_func.sdc \
 	  SPEF_SLOW=$(TOP_SIGNOFF_RUN)/parasitics/SS.spef SPEF_FAST=$(TOP_SIGNOFF_RUN)/parasitics/FF.spef \
 	  $(call layout,flow/simd_array/port_report.tcl,$(TOP)/port_report.log) || { tail -n 3 $(TOP)/port_report.log; exit 1; }
 	@grep -E '^(port|clock pin)' $(TOP)/port_report.log
@@ -191,7 +190,7 @@ port-report:
 integration-tables: port-report top-flat-timing scan-shift
 	@$(doc_note); \
 	python3 scripts/doc_tables.py integration doc/integration.rst "$$note" $(TOP_SIGNOFF_RUN)/report.json \
-	  $(PARTITION_SIGNOFF_RUN)/report.json signoff/simd_array.toml $(PORT_TABLES) \
+	  $(PARTITION_SIGNOFF_RUN)/report.json signoff/simd_array$(GRADE_NAME).toml $(PORT_TABLES) \
 	  $(TOP)/flat_timing_func.log $(TOP)/flat_timing_shift.log $(CHECKS)/scan/simd_array_chains.log \
 	  $(CHECKS)/scan/shift_simd_array.log
 

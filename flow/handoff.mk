@@ -1,12 +1,21 @@
 # Hand-off views of both levels, the checks that they must pass, and the top's
 # own timing views and abstract. Included by the Makefile after flow/top.mk.
 
-HANDOFF := build/handoff
-LP_SIGNOFF := build/signoff/lane_pair
+LP_SIGNOFF := $(LP_RUN)
 # Release 1.1 hands off the ECO top (flow/eco.mk) with release 1.0.3's
-# partition, which the ECO leaves alone.
+# partition, which the ECO leaves alone. A speed grade hands off its own top
+# and partition in a folder of its own.
+ifeq ($(GRADE),)
+HANDOFF := build/handoff
 HANDOFF_TOP := $(ECO)
 TOP_SIGNOFF := $(ECO_SIGNOFF)
+HANDOFF_FLAT_TIMING := eco-flat-timing
+else
+HANDOFF := build/handoff/$(GRADE)
+HANDOFF_TOP := $(TOP)
+TOP_SIGNOFF := $(TOP_RUN)
+HANDOFF_FLAT_TIMING := top-flat-timing
+endif
 
 .PHONY: handoff handoff-files handoff-abstracts handoff-liberty top-views handoff-abstract-bad handoff-liberty-bad \
         handoff-liberty-writer handoff-side-arcs handoff-slew-coupling
@@ -22,11 +31,11 @@ $(LP_SIGNOFF)/% $(TOP_SIGNOFF)/%:
 # without their driving cell, on the sign-off extraction, with the
 # partition's view of the same corner. The slow session also writes the LEF
 # abstract.
-$(HANDOFF_TOP)/views.sdc: constraints/simd_array.sdc
+$(HANDOFF_TOP)/views.sdc: $(TOP_SYNTH_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-TOP_VIEW_INPUTS := $(HANDOFF_TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/views.sdc constraints/simd_array_crossings.sdc \
-  flow/simd_array/views.tcl flow/view_constraints.tcl flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_COMMON) \
+TOP_VIEW_INPUTS := $(HANDOFF_TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/views.sdc $(filter-out $(TOP_SYNTH_SDC),$(TOP_SDC)) \
+  flow/simd_array/views.tcl flow/view_constraints.tcl $(TOP_SETTINGS) flow/simd_array/constraints.tcl $(FLOW_COMMON) \
   flow/handoff.mk
 TOP_VIEW_RUN = FINAL=$(HANDOFF_TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef SDC=$(HANDOFF_TOP)/views.sdc
 
@@ -85,14 +94,14 @@ $(foreach pair,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(pair))))
 # The kit's extraction rules have one corner, so sign-off's SS, TT and FF
 # extractions must be the same file, and one SPEF goes out for all three.
 define handoff_spef
-$(HANDOFF)/$(1)/$(1).spef: build/signoff/$(1)/parasitics/SS.spef build/signoff/$(1)/parasitics/TT.spef \
-                           build/signoff/$(1)/parasitics/FF.spef
+$(HANDOFF)/$(1)/$(1).spef: $(2)/parasitics/SS.spef $(2)/parasitics/TT.spef $(2)/parasitics/FF.spef
 	@for spef in $$(filter-out $$<,$$^); do cmp -s $$< $$$$spef || \
 	  { echo "handoff: $$$$spef differs from $$<, so each corner needs its own SPEF"; exit 1; }; done
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(foreach level,lane_pair simd_array,$(eval $(call handoff_spef,$(level))))
+$(eval $(call handoff_spef,lane_pair,$(LP_SIGNOFF)))
+$(eval $(call handoff_spef,simd_array,$(TOP_SIGNOFF)))
 HANDOFF_TARGETS += $(HANDOFF)/lane_pair/lane_pair.spef $(HANDOFF)/simd_array/simd_array.spef
 
 # Every file present and not empty
@@ -130,14 +139,14 @@ handoff-abstract-bad: $(HANDOFF)/simd_array/simd_array.lef $(HANDOFF_TOP)/6_fina
 LIBERTY_TOLERANCE_PS := 5
 LIBERTY_CORNERS := slow typical fast
 LIBERTY_VIEWS = slow $(1)/simd_array_ss.lib typical $(1)/simd_array_tt.lib fast $(1)/simd_array_ff.lib
-LIBERTY_VIEW_RUN = SIDE=view CORNERS="$(LIBERTY_CORNERS)" TECH_LEF=$(TECH_LEF) ABSTRACT=$(HANDOFF)/simd_array/simd_array.lef \
+LIBERTY_VIEW_RUN = TOP_SDC="$(TOP_SDC)" SIDE=view CORNERS="$(LIBERTY_CORNERS)" TECH_LEF=$(TECH_LEF) ABSTRACT=$(HANDOFF)/simd_array/simd_array.lef \
   NETLIST=$(HANDOFF)/simd_array/simd_array.v FLAT=$(CHECKS_HANDOFF)/liberty_flat.txt TOLERANCE=$(LIBERTY_TOLERANCE_PS)
 
 $(CHECKS_HANDOFF)/liberty_flat.txt: $(TOP_SIGNOFF)/layout/final.v $(LP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics/SS.spef \
                                     $(LP_SIGNOFF)/parasitics/SS.spef scripts/liberty_arcs.tcl flow/simd_array/flat_design.tcl \
-                                    constraints/simd_array.sdc
+                                    $(TOP_SDC)
 	@mkdir -p $(@D)
-	SIDE=flat CORNERS="$(LIBERTY_CORNERS)" TOP_RUN=$(TOP_SIGNOFF) PARTITION_RUN=$(LP_SIGNOFF) OUT=$@ \
+	TOP_SDC="$(TOP_SDC)" SIDE=flat CORNERS="$(LIBERTY_CORNERS)" TOP_RUN=$(TOP_SIGNOFF) PARTITION_RUN=$(LP_SIGNOFF) OUT=$@ \
 	  $(call layout,scripts/liberty_arcs.tcl,$(CHECKS_HANDOFF)/liberty_flat.log)
 
 handoff-liberty: $(CHECKS_HANDOFF)/liberty_flat.txt $(HANDOFF)/simd_array/simd_array_ss.lib $(HANDOFF)/simd_array/simd_array_tt.lib \
@@ -181,9 +190,9 @@ handoff-liberty-writer: $(TOP_VIEW_INPUTS) $(LP)/lane_pair_ss.lib $(LP)/lane_pai
 # setup arc against the timer's, as built and with the side inputs of the
 # worst paths' gates turned off (a probe; it judges nothing)
 SIDE_ARCS_PORT := axi_rvalid
-handoff-side-arcs: $(HANDOFF_TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(LP)/lane_pair_ss.lib scripts/view_side_arcs.tcl constraints/simd_array.sdc
+handoff-side-arcs: $(HANDOFF_TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(LP)/lane_pair_ss.lib scripts/view_side_arcs.tcl $(TOP_SDC)
 	@mkdir -p $(CHECKS_HANDOFF)
-	FINAL=$(HANDOFF_TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef PARTITION_LIB=$(LP)/lane_pair_ss.lib \
+	TOP_SDC="$(TOP_SDC)" FINAL=$(HANDOFF_TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef PARTITION_LIB=$(LP)/lane_pair_ss.lib \
 	  PORT=$(SIDE_ARCS_PORT) OUT=$(CHECKS_HANDOFF)/side_arcs $(call layout,scripts/view_side_arcs.tcl,$(CHECKS_HANDOFF)/side_arcs.log)
 	@grep -E '^side arcs: [a-z ]+: ' $(CHECKS_HANDOFF)/side_arcs.log
 
@@ -214,5 +223,5 @@ handoff:
 	$(MAKE) handoff-files || status=1; \
 	$(MAKE) handoff-abstracts || status=1; \
 	$(MAKE) handoff-liberty || status=1; \
-	$(MAKE) eco-flat-timing || status=1; \
+	$(MAKE) $(HANDOFF_FLAT_TIMING) || status=1; \
 	exit $$status

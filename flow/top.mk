@@ -2,8 +2,7 @@
 # final views, sign-off and flat timing. Included by the Makefile after
 # flow/asap7.mk and tools/tools.mk.
 
-TOP_SDC := constraints/simd_array.sdc constraints/simd_array_crossings.sdc
-TOP_FLOW := flow/simd_array/settings.tcl flow/simd_array/constraints.tcl $(FLOW_COMMON) flow/top.mk
+TOP_FLOW := $(TOP_SETTINGS) flow/simd_array/constraints.tcl $(FLOW_COMMON) flow/top.mk
 PARTITION_LEF := $(LP)/lane_pair.lef
 PARTITION_GDS := $(LP)/6_final.gds
 
@@ -13,7 +12,7 @@ PARTITION_GDS := $(LP)/6_final.gds
 PARTITION_LIB_SS := $(LP)/lane_pair_ss.lib
 PARTITION_LIB_FF := $(LP)/lane_pair_ff.lib
 TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB="$(PARTITION_LIB_SS)" PARTITION_LIB_FF="$(PARTITION_LIB_FF)" \
-  SDC=constraints/simd_array.sdc
+  SDC=$(TOP_SYNTH_SDC)
 
 # Detailed routing is the one stage that runs on 8 threads. A THREADS
 # argument to make leaves it, so that its key and its run agree; a
@@ -147,25 +146,26 @@ $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb
 
 # Bump map for the drop analysis, written from the grid as signoff's [power] table
 top-bumps: $(TOP)/power_sources.toml
-$(TOP)/power_sources.toml: $(TOP)/2_pdn.odb $(LP)/2_floorplan.def flow/simd_array/bumps.tcl flow/simd_array/settings.tcl
+$(TOP)/power_sources.toml: $(TOP)/2_pdn.odb $(LP)/2_floorplan.def flow/simd_array/bumps.tcl $(TOP_SETTINGS)
 	GRID=$< PARTITION_DEF=$(LP)/2_floorplan.def OUT=$@ $(call layout,flow/simd_array/bumps.tcl,$(TOP)/bumps.log)
 
 # The partition's own sign-off run comes first: its power is what the top's
 # drop analysis puts on each partition.
 top-signoff: $(TOP)/6_final.gds $(LP)/lane_pair_tt.lib
-	@test -f build/signoff/lane_pair/report.json || \
-	  { echo "top-signoff: no build/signoff/lane_pair/report.json; run the partition's sign-off first"; exit 1; }
-	signoff run signoff/simd_array.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/simd_array
+	@test -f $(LP_RUN)/report.json || \
+	  { echo "top-signoff: no $(LP_RUN)/report.json; run the partition's sign-off first"; exit 1; }
+	signoff run signoff/simd_array$(GRADE_NAME).toml -j 8 $(SIGNOFF_ARGS) --out $(TOP_RUN)
 
 # Flat timing of the top and its eight partitions from both levels' sign-off
 # runs, in each mode. The second target shows it failing on a bad input: the
 # functional SDC with the core clock cut from 1111 to 700 ps.
-FLAT_RUNS := TOP_RUN=build/signoff/simd_array PARTITION_RUN=build/signoff/lane_pair
+FLAT_RUNS := TOP_RUN=$(TOP_RUN) PARTITION_RUN=$(LP_RUN)
+FLAT_REPORTS := build/handoff$(if $(GRADE),/$(GRADE))/simd_array
 
 top-flat-timing:
 	@mkdir -p $(TOP)
 	for mode in func shift; do \
-	  $(FLAT_RUNS) MODE=$$mode MODE_SDC=constraints/simd_array_$$mode.sdc \
+	  $(FLAT_RUNS) MODE=$$mode MODE_SDC=$(SDC_DIR)/simd_array_$$mode.sdc FLAT_REPORTS=$(FLAT_REPORTS) \
 	    $(call layout,flow/simd_array/flat_timing.tcl,$(TOP)/flat_timing_$$mode.log) || status=1; \
 	  grep -E '^flat' $(TOP)/flat_timing_$$mode.log; \
 	done; exit $${status:-0}
@@ -174,7 +174,7 @@ top-flat-timing-bad:
 	@mkdir -p $(TOP)/flat_bad
 	sed 's/-period 1111/-period 700/' constraints/simd_array.sdc > $(TOP)/flat_bad/simd_array.sdc
 	sed 's|constraints/simd_array.sdc|$(TOP)/flat_bad/simd_array.sdc|' constraints/simd_array_func.sdc > $(TOP)/flat_bad/simd_array_func.sdc
-	@if $(FLAT_RUNS) MODE=func MODE_SDC=$(TOP)/flat_bad/simd_array_func.sdc \
+	@if $(FLAT_RUNS) MODE=func MODE_SDC=$(TOP)/flat_bad/simd_array_func.sdc FLAT_REPORTS=$(TOP)/flat_bad \
 	    $(call layout,flow/simd_array/flat_timing.tcl,$(TOP)/flat_timing_bad.log); then \
 	  echo "flat timing passed a core clock cut to 700 ps"; exit 1; fi
 	@grep -E '^flat' $(TOP)/flat_timing_bad.log

@@ -22,20 +22,22 @@ set ports {
 }
 
 # The lines of the top's constraints that begin with one of $commands, run
-# here: the clocks, their uncertainty and the derating, as sign-off reads them
+# here: the clocks, their uncertainty and the derating, as sign-off reads them.
+# A grade's period file, which the clocks read, is sourced too.
 proc top_sdc_lines {commands} {
-  set file [open constraints/simd_array.sdc]
+  set sdc [lindex $::env(TOP_SDC) 0]
+  set file [open $sdc]
   set ran {}
   foreach line [split [read $file] \n] {
     set command [lindex [split [string trim $line]] 0]
-    if {$command in $commands} {
+    if {$command in $commands || ($command eq "source" && [string match */period.sdc [lindex $line 1]])} {
       uplevel #0 $line
       dict incr ran $command
     }
   }
   close $file
   foreach command $commands {
-    if {![dict exists $ran $command]} { error "liberty arcs: no $command in constraints/simd_array.sdc" }
+    if {![dict exists $ran $command]} { error "liberty arcs: no $command in $sdc" }
   }
 }
 

@@ -23,12 +23,13 @@ foreach lib $::env(LIBS_SS) { read_liberty -corner slow $lib }
 read_liberty -corner slow $::env(PARTITION_LIB)
 read_spef $::env(SPEF)
 # The clocks as the top's constraints define them
-set sdc [open constraints/simd_array.sdc]
+set sdc_file [lindex $::env(TOP_SDC) 0]
+set sdc [open $sdc_file]
 foreach line [split [read $sdc] \n] {
-  if {[regexp {^\s*create_clock\s} $line]} { eval $line }
+  if {[regexp {^\s*create_clock\s} $line] || [regexp {^\s*source\s+\S*/period\.sdc\s*$} $line]} { eval $line }
 }
 close $sdc
-if {[llength [all_clocks]] == 0} { error "side arcs: no clock in constraints/simd_array.sdc" }
+if {[llength [all_clocks]] == 0} { error "side arcs: no clock in $sdc_file" }
 set period [get_property [get_clocks clk] period]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [get_ports $port]

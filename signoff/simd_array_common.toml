@@ -1,13 +1,5 @@
-# simd_array sign-off settings that the release's top and its ECO share: modes,
-# port budgets, the partition's views, crossings and the bump map
-
-[[mode]]
-name = "func"
-sdc = ["constraints/simd_array_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/simd_array_shift.sdc"]
+# simd_array sign-off settings that both grades' tops and release 1.1's ECO
+# share: port budgets, the partition's views, crossings and the bump map
 
 # Budgets of the ports that the specification's table leaves out: hresetn is
 # an AHB input, and the scan ports take the op link's budget (chain 73 the

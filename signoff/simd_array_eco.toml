@@ -277,3 +277,12 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 882
+
+# modes, on the 900 MHz constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/simd_array_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/simd_array_shift.sdc"]

@@ -25,3 +25,6 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # views: supply straps stated as pin pieces of this length in the abstract
 set strap_layer M5
 set strap_pin_piece 5.6
+
+# a speed grade's own values, read last
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS)/lane_pair/backend_settings.tcl }

@@ -30,3 +30,6 @@ set place_density 0.70
 set port_buffer BUFx2_ASAP7_75t_L
 set routing_layers M1-M5
 set signal_layers M2-M5
+
+# a speed grade's own values, read last
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS)/lane_pair/settings.tcl }

@@ -9,10 +9,7 @@ set partition_run $::env(PARTITION_RUN)
 set mode $::env(MODE)
 set sdc $::env(MODE_SDC)
 
-# The reports of the mode's own constraints go to the hand-off; those of a
-# trial on other constraints stay beside them.
-set reports build/handoff/simd_array
-if {$sdc ne "constraints/simd_array_$mode.sdc"} { set reports [file dirname $sdc] }
+set reports $::env(FLAT_REPORTS)
 set corners {slow fast}
 
 read_flat_design $top_run $partition_run $corners

@@ -72,3 +72,6 @@ set eco_buffer BUFx4_ASAP7_75t_L
 
 # final
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# a speed grade's own values, read last
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS)/simd_array/settings.tcl }

@@ -1,0 +1,7 @@
+# lane_pair at the 1 GHz grade, functional mode
+
+# Functional mode holds the scan enable low, which also leaves every clock gate
+# to its functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/1ghz/lane_pair.sdc
