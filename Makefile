@@ -174,9 +174,10 @@ $(LP)/equivalence.pass: $(LP)/equivalence.key
 # EARLY_PARTITION_VIEWS names a folder with its routed views.
 EARLY_PARTITION_VIEWS ?= $(LP)/unrouted
 
-early: $(LP)/3_place.def $(TOP)/1_synth.v
-	signoff run signoff/lane_pair.toml --early $(LP)/3_place.def
-	signoff run signoff/simd_array.toml --early $(TOP)/1_synth.v -D lane_pair_views=$(EARLY_PARTITION_VIEWS)
+early: $(LP)/3_place.def $(TOP)/1_synth.v $(if $(GRADE),$(GRADE_DESIGNS))
+	signoff run signoff/lane_pair$(GRADE_NAME).toml --early $(LP)/3_place.def --out build/signoff/early_lane_pair$(GRADE_NAME)
+	signoff run signoff/simd_array$(GRADE_NAME).toml --early $(TOP)/1_synth.v -D lane_pair_views=$(EARLY_PARTITION_VIEWS) \
+	  --out build/signoff/early_simd_array$(GRADE_NAME)
 
 # Function checks of the sign-off command: bench, coverage and mutants, of
 # the release's top and of the ECO's patched copy

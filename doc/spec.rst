@@ -424,3 +424,416 @@ SRAM column. The 3% static drop is shared out because the drops of the two
 levels add: 0.6% inside a partition and 2.4% at the top. Each SRAM counts
 3 mW at full load, about 8 W/mm2 over its own area, so the bump map follows
 the SRAM columns.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is release 1.1's array with the core clock at 1.000 ns.
+Its function, RTL, outline and pins are those of release 1.1, and both
+levels are synthesized, placed and routed again at the shorter period
+instead of being changed by an ECO. Timing is signed off at the same
+corners as the 900 MHz grade (SS, 0.63 V, 100 C with 5% on-chip variation
+for setup, and FF as well for hold) and with the same uncertainty of 33 ps
+for setup and 8 ps for hold. ``hclk`` stays at 2.222 ns (450 MHz) and the
+shift clocks at 10 ns.
+
+``make GRADE=1ghz`` builds both levels in ``build/1ghz/`` from the
+constraints in ``constraints/1ghz/``, and reads the settings in
+``flow/1ghz/`` after the 900 MHz ones. ``constraints/1ghz/period.sdc``
+holds the core period and the partition's share of it, which the other
+files of the grade read. The grade's limits are in
+``signoff/lane_pair_1ghz.limits.toml`` and
+``signoff/simd_array_1ghz.limits.toml``, and its sign-off configurations in
+``signoff/lane_pair_1ghz.toml`` and ``signoff/simd_array_1ghz.toml``.
+
+What stays
+~~~~~~~~~~
+
+The partition is synthesized from the locked RTL in ``rtl/``, which has not
+changed since the freeze. The top is synthesized from release 1.1's patched
+copy of the sources (``eco/wait_count.patch``, which ``make`` applies in
+``build/simd_array_eco/src``), so the grade has WAIT_COUNT and behaves at
+the ports and registers as release 1.1 does. The latencies in cycles stay
+(broadcast 5, reduction 6, against bounds of 6 and 8), and so does the
+throughput of 16 FMAs and one AXI beat a cycle. The bounds would leave room
+for one more broadcast station and two more reduction stations, but a
+station changes the RTL, so the grade adds none and its long hops must
+close with wires and cells alone.
+
+The outline stays. The partition keeps 77.76 x 112.32 um, which
+``flow/1ghz/lane_pair/settings.tcl`` sets because the grade's netlist would
+ask for 78.19 x 112.32 um at 54%, so the grade's partition starts at about
+54.2% utilization. The L keeps its bounding box of 524.88 x 244.08 um, its
+sites, channels and spine, and the top keeps its power grid and bump
+points, which the configurations of both grades share
+(``signoff/simd_array_common.toml``).
+
+The top's ports, pin positions and pin order are those of release 1.1, so
+that the chip can place either grade in the same L with the same wiring
+and bump map. The grade's sign-off holds them with its ``[frozen]`` check
+against release 1.1's final top (``build/simd_array_eco/6_final.def``),
+which keeps ports, pins, pin order and outline. Placement and clock tree
+are the grade's own.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets stay in picoseconds, because the paths of the
+controller tile and the NoC router on the other side of the ports do not
+get shorter with this block's clock. The 111 ps that the shorter period
+takes therefore come out of the top's share on the op link, the result and
+AXI ports and the scan ports. The AHB slave stays on ``hclk``, and its
+share does not change. The table gives the top's share as the period less
+the setup uncertainty and the outside budget, for example
+1000 - 33 - 444 = 523 ps on the op link. The last two columns give the
+worst path of each class on release 1.1's top (``doc/integration.rst``,
+section "Port budgets") and that slack less 111 ps, which is what the same
+layout would read at 1.000 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside (ps)
+     - top's share, 900 MHz (ps)
+     - top's share, 1 GHz (ps)
+     - worst at release 1.1 (ps)
+     - same layout at 1 GHz (ps)
+   * - op link in
+     - 444
+     - 634
+     - 523
+     - +281.7
+     - +171
+   * - ``op_ready`` and result out
+     - 444
+     - 634
+     - 523
+     - +243.0
+     - +132
+   * - AXI4 in, ``axi_aresetn`` included
+     - 500
+     - 578
+     - 467
+     - +51.9 (``axi_rvalid`` into the read-beat count)
+     - -59
+   * - AXI4 out
+     - 500
+     - 578
+     - 467
+     - +176.2
+     - +65
+   * - AHB-Lite in and out, ``hresetn`` included (``hclk``, 2,222 ps)
+     - 1,111
+     - 1,078
+     - 1,078
+     - +431.7
+     - +431.7
+   * - scan chains 64 to 72 and ``scan_en``
+     - 444
+     - 634
+     - 523
+     - +52.0 or more
+     - -59 or more
+   * - scan chains 0 to 63, straight between a port and a partition pin
+     - 444, and 400 in the partition
+     - 190
+     - 123
+     - +52.0 (``scan_out[14]``)
+     - -59
+
+Scan chain 73 takes the AHB budget on ``hclk``. The crossings between the
+clocks and the wire from ``rst_n`` to its synchronizer are bounded at one
+core cycle, now 1,000 ps. Flat timing counts the port budgets from a mean
+clock arrival about 24 ps later than the top's sign-off does (see "Flat
+timing across both levels" in ``doc/integration.rst``), so a port path
+needs about 24 ps more at the top than the flat run shows.
+
+Partition boundary and bus hops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition keeps 400 ps, 40% of the cycle as in the 900 MHz grade
+(444 ps of 1,111 ps), for its side of each port path, register
+clock-to-output or setup included. The top gets 1000 - 33 - 400 = 567 ps as
+the partition's port delay. A neighbor hop joins the sides of two
+partitions and leaves 1000 - 33 - 800 = 167 ps for the top's wire between
+their pins, about 12 um in a channel and about 20 um at the L's corner. The
+shift mode keeps 5,967 ps outside the partition, and both grades use the
+same shift constraints for it.
+
+A hop of the buses is a register-to-register path, so it loses 111 ps
+against its 900 MHz slack if the layouts stay. The table gives the top's
+share of each hop class and the tightest hop of the class in the bus plan
+(``doc/bus_plan.rst``, on the final top of ``a89b409`` and its sign-off
+parasitics), with that slack less 111 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - top's share, 900 MHz (ps)
+     - top's share, 1 GHz (ps)
+     - tightest at 900 MHz (ps)
+     - same layout at 1 GHz (ps)
+   * - broadcast and request, hub station to spine station
+     - 1,078
+     - 967
+     - +460.3 (request, hub to east station)
+     - +349
+   * - broadcast and request, spine station to partition pin
+     - 634
+     - 567
+     - +350.4 (request, east station to P0)
+     - +239
+   * - scatter return, partition pin to spine station
+     - 634
+     - 567
+     - +96.4 (P2 to east station)
+     - -15
+   * - scatter return, spine station to hub station
+     - 1,078
+     - 967
+     - +271.3 (east station to hub)
+     - +160
+   * - reduction, partition pin to pair node
+     - 634
+     - 567
+     - +66.0 (P4 to pair 2)
+     - -45
+   * - reduction, pair node to station
+     - 1,078
+     - 967
+     - +724.3 (pair 3 to station 3)
+     - +613
+   * - reduction, station to quad node
+     - 1,078
+     - 967
+     - +51.6 (station 0 to quad 0)
+     - -60
+   * - reduction, quad node to root
+     - 1,078
+     - 967
+     - +65.0 (quad 1 to root)
+     - -46
+   * - neighbor hop in a channel, pin to pin
+     - 190
+     - 167
+     - +618.5 (P4 to P3, 10.0 um)
+     - +507
+   * - neighbor hop at the corner, P5 and P6
+     - 190
+     - 167
+     - +642.5 (P6 to P5, 20.9 um)
+     - +531
+
+The neighbor hops, the broadcast and the request keep most of their
+margin. The long reduction hops into the quad nodes and the root, the
+reduction hops out of the partitions and the scatter return into the spine
+stations are where the grade's layout must gain, by up to 60 ps.
+
+Clock skew
+~~~~~~~~~~
+
+Sign-off keeps the clock at each port register within 5% of the period of
+the mean, which is 50 ps on ``clk`` (55.6 ps at 900 MHz) and stays 111 ps
+on ``hclk``. Release 1.1 measured 8.3 ps in the partition and 20.1 ps in
+the top.
+
+The boundary skew across a partition's edge follows from the derivation in
+"Scan and clock gating". Its hold side does not depend on the period. With
+the 900 MHz partition's fast view, ``red_valid`` changes about 45 ps after
+the partition's registers are clocked, the top register needs 14 ps of
+that, and the remaining 31 ps at FF are 50 ps at SS, as before. Its setup
+side still does not bind, because the neighbor hop's 167 ps leave over
+125 ps beyond the 20 um wire at the corner. The grade's limit on the
+boundary skew is therefore 50 ps, the same figure as the limit at the port
+registers. The 1 GHz partition has a fast view of its own, and we read
+``red_valid``'s clock-to-output and the insertion delay from it again once
+the partition is signed off. For each picosecond that ``red_valid`` changes
+earlier than 45 ps after the registers, the limit falls by about 1.7 ps at
+SS, and the lower figure is then the specification's limit for the grade.
+
+Scan enable between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 900 MHz the ``hclk`` period is two core periods, so the two clocks share
+an edge every 2,222 ps, and ``scan_en`` timed on one clock's budget into
+the other clock's flops gets a whole core cycle. At 1 GHz the core period
+does not divide 2,222 ps. The edges of the two clocks then come as close as
+2 ps, the greatest common divisor of the two periods (an ``hclk`` edge at
+19,998 ps and a ``clk`` edge at 20,000 ps, for example), and a ``scan_en``
+path between the clocks would have only that. The first top synthesis at
+1 GHz missed its clock by 1,090 ps on such paths.
+``constraints/1ghz/simd_array.sdc`` therefore times ``scan_en`` into each
+flop on the budget of that flop's clock and cuts the paths that reach it
+through ``scan_en`` from the other clock, in both directions. Nothing is
+lost at sign-off, which holds ``scan_en`` constant in both modes, and
+``scan_en`` changes only between shift and capture.
+
+SRAM power and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM counts 3.34 mW at full load, the 3 mW of the 900 MHz grade
+scaled by the clock. The drop stays shared out as 0.6% inside a partition
+and 2.4% at the top, 3% in all. The grade's workload runs at 1.000 ns in
+sign-off, so its power and drop are taken at the grade's clock.
+
+We estimate the grade's figures from release 1.1's sign-off
+(``runs/signoff.csv``, ``runs/2026-12-21-release-1.1.rst``). The energy per
+cycle is taken as unchanged, so the logic's power grows with the clock by
+1000/900, and the four SRAMs of a partition go from 12.0 mW to 13.4 mW.
+Static drop is in proportion to the current, so it grows with the power of
+each level. Scaling the leakage with the clock overstates it slightly. The
+cells that the grade's repair adds are not included, and both drops keep
+room for them (either estimate could grow by about 1.8 times before it
+reached its share). All figures in the table rest on the SRAM's
+typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (estimates)
+     - release 1.1, 900 MHz
+     - 1 GHz grade
+   * - SRAM at full load
+     - 3 mW
+     - 3.34 mW
+   * - partition at the workload
+     - 31.8 mW (four SRAMs 12.0 mW)
+     - 35.4 mW (four SRAMs 13.4 mW)
+   * - top's own cells
+     - 4.5 mW
+     - 5.0 mW
+   * - array
+     - 259.0 mW
+     - 288.0 mW
+   * - partition drop, worst rail (share 0.6%)
+     - 0.30% (2.11 mV)
+     - 0.33% (2.35 mV)
+   * - top drop, worst rail (share 2.4%)
+     - 1.18% (8.27 mV)
+     - 1.31% (9.20 mV)
+   * - both levels (limit 3%)
+     - 1.48%
+     - 1.65%
+
+The power grid and the bump map therefore stay as they are.
+
+Implementation plan
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 was signed off at 900 MHz with +64.3 ps of setup in the
+partition, +53.6 ps in the top and +33.6 ps in flat timing across both
+levels. At 1.000 ns the same layouts would miss by about 47, 58 and 78 ps.
+SLVT cells were 0.48% of the partition and 3.81% of the top, against the
+specification's 32%.
+
+We built both levels at 1.000 ns with the 900 MHz settings to see what the
+grade needs (``runs/2026-12-21-1ghz-trial.rst``). The slacks are the
+flow's own, setup at the slow corner and hold at the fast corner. The
+first partition took its size from its netlist at 54% (78.19 x 112.32 um),
+which would have made the L 2.6 um wider, so the grade now sets the
+released outline. The figures below are in the released outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placement (ps)
+     - clock tree (ps)
+     - global route (ps)
+     - routed (ps)
+   * - partition
+     - +68.1
+     - +36.4, hold +6.4
+     - +21.2, hold +7.5
+     - +27.5, hold +8.0, SLVT 1.5%, no router violations
+   * - top on the 900 MHz partition's views
+     - -225.7
+     - +0.7, hold -12.3
+     - -107.4, hold -13.1
+     - not taken further
+   * - top on the 1 GHz partition's views
+     - -160.7
+     - +4.7, hold +10.0
+     - -122.5, hold +7.6
+     - -54.6 after repair on extraction, -5.6 after the routed ECO, hold +10.2, SLVT 5.0%
+
+The partition closed at 1.000 ns with the 900 MHz settings and no router
+violations, and its repair used SLVT for 1.5% of its cells. At placement
+the top missed on ``axi_wstrb``, where one strobe register drives 16
+outputs with ideal clocks and no buffers yet, and the clock-tree stage's
+repair met it. From the global route on, its worst paths were the scan
+ports of chains 0 to 63 in the functional mode, which at 1 GHz have 123 ps
+for the top's wire (see "Port budgets"). The 900 MHz partition's port sides
+were built for 444 ps and made these worse, while the 1 GHz partition's
+keep within 400 ps. Sign-off's own timing of the routed top passed with
++6.2 ps of setup and +9.9 ps of hold, and flat timing across both levels
+with +4.5 ps and +8.5 ps. On the 1 GHz partition's views the top's worst
+paths after the clock tree were these (placement parasitics, so the hold
+figure is an estimate of the probe's and the stage's own is +10.1 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst path
+     - slack (ps)
+   * - out of a partition
+     - reduction data into the pair node
+     - +25.4 setup
+   * - top output
+     - partition ``scan_out`` to a ``scan_out`` port
+     - +28.4 setup
+   * - top input
+     - ``axi_rvalid`` into the read-beat count
+     - +42.6 setup
+   * - top register to top register
+     - quad node to root
+     - +44.7 setup
+   * - all classes
+     - ``axi_rdata`` into ``io_wdata``
+     - +2.8 hold
+
+The plan follows from the trial. The items that it showed to be needed
+are part of the grade's build. The others are held in reserve and go into
+``flow/1ghz/`` as settings only if the routed or signed-off figures call
+for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - trial
+   * - constraints
+     - both levels synthesized and laid out at 1.000 ns, with the partition's 400 ps share and the ``scan_en`` cut
+     - needed
+   * - partition views under the top
+     - the top is placed, timed and signed off on the 1 GHz partition's views, so the partition comes first
+     - needed (-107.4 ps after global routing on the 900 MHz views)
+   * - Vt
+     - logic in LVT, with SLVT where the repair needs it, at most 32% of the cells of each level and of the array
+     - the repair's choice was enough (partition 1.5%, top 5.0%), with no setting
+   * - sizing
+     - by the repair at each stage, and the routed top's ECO sizes each path under 40 ps so that flat timing keeps its margin, as at 900 MHz
+     - the repair was enough, ``axi_wstrb`` included
+   * - placement regions near the pins
+     - the stations, nodes and hub input buffers keep the regions of the 900 MHz grade
+     - not needed so far, and a region at the AXI pins for the strobe register and its buffers is held in reserve
+   * - repeaters and layers on the long hops
+     - the repair buffers the long hops and the scan wires to the far partitions as at 900 MHz
+     - not needed up to the tree stage, and M6 and M7 with repeaters for the hops into the quad nodes and the root, out of the partitions, into the spine stations and for the scan wires are held in reserve in case routing loses what the tree stage shows
+   * - clock tree
+     - the targets of the 900 MHz grade, with the top's tree balanced against the 1 GHz partition's insertion delay
+     - enough for the tree stage (+25.4 ps setup and +10.1 ps hold), and a tighter target at the port registers is held in reserve
+   * - power grid
+     - unchanged, with the same bumps
+     - not needed (estimated drop 1.65% of 3%)
+   * - outline and utilization
+     - unchanged, the partition at about 54.2%
+     - needed as a setting, since the netlist alone gave a partition 0.43 um wider
+
+The routed and signed-off figures of both levels at 1.000 ns, with flat
+timing and the project's checks, will be recorded in ``runs/`` and in the
+README's table of targets.

@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
 set height [expr {round(sqrt($core_area * $aspect) / 2.16) * 2.16}]
 set width [expr {round($core_area / $height / 0.432) * 0.432}]
+
+# A speed grade keeps the released outline, so that the top's L and pins stay.
+if {[info exists core_outline]} { lassign $core_outline width height }
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $sram_area $width $height [expr {100.0 * ($cell_area + $sram_area) / ($width * $height)}]]
 
