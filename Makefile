@@ -216,6 +216,7 @@ ci: tools-present
 	$(MAKE) lane_pair
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) GRADE=1ghz early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 

@@ -107,15 +107,18 @@ ir-split-bad:
 # Skew at port registers and across the partition boundary, against the
 # specification's limit. TOP_RUN names the top's sign-off run.
 SKEW_INPUTS = DEF=$(TOP)/6_final.def LEFS="$(LEFS) $(PARTITION_LEF)" LIBS="$(filter-out $(SRAM_LIB),$(LIBS_SS))" \
-  PARTITION_LIB=$(LP)/lane_pair_ss.lib SDC="$(SDC_DIR)/simd_array_func.sdc" SPEF=$(TOP_RUN)/parasitics/SS.spef
+  PARTITION_LIB=$(LP)/lane_pair_ss.lib PARTITION_FF_LIB=$(LP)/lane_pair_ff.lib SDC="$(SDC_DIR)/simd_array_func.sdc" \
+  SPEF=$(TOP_RUN)/parasitics/SS.spef
 SKEW_REPORTS = PARTITION_REPORT=$(LP_RUN)/report.json TOP_REPORT=$(TOP_RUN)/report.json
 
 port-skew:
 	@$(SKEW_INPUTS) $(SKEW_REPORTS) OUT=$(CHECKS)/skew bash scripts/port_skew.sh
 
 # A partition view without its insertion delay with reports without skew
-# figures, and then the fast view read in place of the slow one, which puts
-# the partitions' registers about 95 ps early against the stations
+# figures, then the fast view read in place of the slow one, which puts the
+# partitions' registers about 95 ps early against the stations, and then a
+# fast view whose red_valid changes 10% earlier, which lowers the limit
+# under the measured skew
 port-skew-bad:
 	@mkdir -p $(CHECKS)
 	@if $(SKEW_INPUTS) PARTITION_LIB=tests/cases/bad_skew/lane_pair_ss.lib PARTITION_REPORT=tests/cases/bad_skew/lane_pair.json \
@@ -127,7 +130,13 @@ port-skew-bad:
 	    bash scripts/port_skew.sh > $(CHECKS)/skew_fast_view.log 2>&1; then \
 	  cat $(CHECKS)/skew_fast_view.log; echo "port-skew passed the fast view read as the slow one"; exit 1; fi
 	@grep -E '^FAIL' $(CHECKS)/skew_fast_view.log
-	@echo "port-skew refused tests/cases/bad_skew and the fast view, as it must"
+	@mkdir -p $(CHECKS)/skew_early_view
+	python3 scripts/scale_liberty_pin.py $(LP)/lane_pair_ff.lib red_valid 0.9 $(CHECKS)/skew_early_view/lane_pair_ff.lib
+	@if $(SKEW_INPUTS) PARTITION_FF_LIB=$(CHECKS)/skew_early_view/lane_pair_ff.lib $(SKEW_REPORTS) OUT=$(CHECKS)/skew_early_view \
+	    bash scripts/port_skew.sh > $(CHECKS)/skew_early_view.log 2>&1; then \
+	  cat $(CHECKS)/skew_early_view.log; echo "port-skew passed a fast view whose red_valid changes 10% earlier"; exit 1; fi
+	@grep -E '^(boundary skew limit|FAIL)' $(CHECKS)/skew_early_view.log
+	@echo "port-skew refused tests/cases/bad_skew, the fast view read as the slow one and an earlier red_valid, as it must"
 
 # Tables of the documents
 #

@@ -18,6 +18,25 @@ lane_pair,setup_slack_ns,0.06425
 lane_pair,synth_cells,19708
 lane_pair,timed_endpoints,18274
 lane_pair,wire_length_um,157485
+lane_pair_1ghz,bench_beats_per_cycle,1
+lane_pair_1ghz,bench_cycles,23506
+lane_pair_1ghz,bench_fma_per_cycle,16
+lane_pair_1ghz,bench_handover_cycles,1
+lane_pair_1ghz,bench_op_to_result_cycles,15
+lane_pair_1ghz,bench_workload_from_ns,1687
+lane_pair_1ghz,bench_workload_to_ns,18971
+lane_pair_1ghz,cell_area_um2,3652.39
+lane_pair_1ghz,core_area_um2,8734
+lane_pair_1ghz,die_area_um2,8734
+lane_pair_1ghz,excepted_endpoints,0
+lane_pair_1ghz,exceptions,2
+lane_pair_1ghz,hold_slack_ns,0.008442
+lane_pair_1ghz,period_ns,1
+lane_pair_1ghz,power_mw,35.0958
+lane_pair_1ghz,setup_slack_ns,0.041016
+lane_pair_1ghz,synth_cells,19831
+lane_pair_1ghz,timed_endpoints,18274
+lane_pair_1ghz,wire_length_um,157867
 simd_array,bench_beats_per_cycle,1
 simd_array,bench_cycles,23092
 simd_array,bench_fma_per_cycle,16

@@ -2,7 +2,8 @@
 # Clock skew at port registers from both levels' sign-off reports, and across
 # the partition boundary from the top's final layout.
 #
-# Environment: PARTITION_REPORT, TOP_REPORT, OUT, and DEF LEFS LIBS
+# Environment: PARTITION_REPORT, TOP_REPORT, OUT, PARTITION_FF_LIB (the
+# partition's fast view, which sets the boundary's limit), and DEF LEFS LIBS
 # PARTITION_LIB SDC SPEF for scripts/port_skew.tcl.
 set -uo pipefail
 
@@ -30,6 +31,13 @@ for level, path in zip(("lane_pair", "simd_array"), sys.argv[1:]):
             missing += 1
 sys.exit(1 if missing else 0)
 PY
+
+# the boundary's limit, from the partition's fast view (doc/spec.rst)
+limit_line=$(python3 scripts/boundary_skew_limit.py "$PARTITION_FF_LIB") || { echo "$limit_line"; exit 1; }
+echo "$limit_line"
+SKEW_LIMIT_PS=$(echo "$limit_line" | awk '$1 == "boundary" { print $4 }')
+[ -n "$SKEW_LIMIT_PS" ] || { echo "FAIL port-skew boundary: no limit in '$limit_line'"; exit 1; }
+export SKEW_LIMIT_PS
 
 command -v openroad > /dev/null || { echo "FAIL port-skew boundary: no openroad"; exit 1; }
 openroad -exit -no_splash -threads 2 scripts/port_skew.tcl > "$OUT/boundary.log" 2>&1

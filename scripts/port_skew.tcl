@@ -2,7 +2,8 @@
 # slow corner: the top's clock arrival at each partition's clk pin plus the
 # partition's insertion delay from its timing view, against the top's
 # registers on the other side (stations, reduction nodes) and against the
-# neighbor partitions, held to the specification's limit of 50 ps.
+# neighbor partitions, held to the specification's limit, which the
+# partition's fast view sets.
 #
 # Environment: DEF, LEFS, LIBS, PARTITION_LIB, SDC, and SPEF when the top has
 # been extracted.
@@ -118,7 +119,8 @@ puts [format "FIGURE boundary_neighbor_skew_ps %.1f" $worst_hop]
 puts [format "FIGURE boundary_station_skew_ps %.1f" $worst_station]
 
 # Either sign counts: a late capture costs hold, an early one setup.
-set limit 50.0
+# The limit comes from the partition's fast view (scripts/boundary_skew_limit.py).
+set limit $::env(SKEW_LIMIT_PS)
 set over {}
 if {abs($worst_hop) > $limit} { lappend over [format "neighbor hop %.1f ps" $worst_hop] }
 if {abs($worst_station) > $limit} { lappend over [format "station path %.1f ps" $worst_station] }

@@ -1,20 +1,51 @@
 #!/usr/bin/env bash
-# Every level from the checkout to GDS, the release 1.1 ECO on the routed
-# top, the sign-off command at each level and for the ECO, and the project's
-# own checks on both tops. Each step runs even when an earlier one fails, and
-# the script fails if any did. SIGNOFF_ARGS goes to both sign-off runs
-# (--record, after a change that moves the recorded figures), and to the
-# ECO's.
+# Both speed grades from the checkout to GDS, with the sign-off command and
+# the project's own checks at every level: the 900 MHz grade (partition, top
+# and release 1.1's ECO on the routed top) and the 1 GHz grade (partition and
+# top), side by side. Each step runs even when an earlier one fails, and the
+# script fails if any did. SIGNOFF_ARGS goes to every sign-off run (--record,
+# after a change that moves the recorded figures).
 set -u
 cd "$(dirname "$0")/.."
+mkdir -p build
+
+# The patched copy of the sources, which the ECO and the 1 GHz grade's top
+# both read, is made once before the grades part.
+make eco-source || exit 1
+
+grade_900() {
+  local status=0
+  make final gds views || status=1
+  signoff run signoff/lane_pair.toml -j 8 ${SIGNOFF_ARGS:-} --out build/signoff/lane_pair || status=1
+  make top-signoff || status=1
+  make top-flat-timing || status=1
+  make checks || status=1
+  make eco-final || status=1
+  make eco-signoff || status=1
+  make eco-flat-timing || status=1
+  make eco-checks || status=1
+  return $status
+}
+
+grade_1ghz() {
+  local status=0
+  make GRADE=1ghz final gds views grade-designs || status=1
+  signoff run signoff/lane_pair_1ghz.toml -j 8 ${SIGNOFF_ARGS:-} --out build/signoff/lane_pair_1ghz || status=1
+  make GRADE=1ghz top-signoff || status=1
+  make GRADE=1ghz top-flat-timing || status=1
+  make GRADE=1ghz checks || status=1
+  return $status
+}
+
+SECONDS=0
+grade_900 > build/signoff_900.log 2>&1 &
+first=$!
+grade_1ghz > build/signoff_1ghz.log 2>&1 &
+second=$!
+
 status=0
-make final gds views || status=1
-signoff run signoff/lane_pair.toml -j 8 ${SIGNOFF_ARGS:-} --out build/signoff/lane_pair || status=1
-make top-signoff || status=1
-make top-flat-timing || status=1
-make checks || status=1
-make eco-final || status=1
-make eco-signoff || status=1
-make eco-flat-timing || status=1
-make eco-checks || status=1
+wait $first || { echo "signoff: the 900 MHz grade failed (build/signoff_900.log)"; status=1; }
+wait $second || { echo "signoff: the 1 GHz grade failed (build/signoff_1ghz.log)"; status=1; }
+grep -h -E '^SIGNOFF |^(PASS|FAIL) |^flat [a-z]+: ' build/signoff_900.log build/signoff_1ghz.log
+echo "signoff: both grades in $SECONDS s"
 exit $status
