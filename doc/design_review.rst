@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice by reading, against the requirements, before
-design work, and the plan of release 1.1's ECO once more before its RTL. Each finding was worked through with a concrete failing case
+design work, the plan of release 1.1's ECO once more before its RTL, and
+the plan of the 1 GHz grade before its settings. Each finding was worked through with a concrete failing case
 and the plan was changed as given below. The last column names the test or
 run that covers the finding; ``bench`` runs are the sign-off testbench runs
 (``+test=NAME``), ``unit`` tests live under ``tests/unit/`` and the latency
@@ -227,3 +228,57 @@ written. The bench runs named below are those of the ECO's configuration,
      - minor
      - ``doc/interface.rst`` states the count's sampling cycle, the read bounds, the lag of the slave's view of the core reset, and WAIT_COUNT's behaviour under each reset; ``doc/spec.rst`` lists the fourth command.
      - the bench checks above, written from that text
+
+Fourth review: the 1 GHz grade
+------------------------------
+
+The grade's plan (``doc/spec.rst``, section "1 GHz grade") was reviewed by
+reading, against the requirements, the specification and the grade's
+constraints and limits, after the trial at 1.000 ns
+(``runs/2026-12-21-1ghz-trial.rst``) and before any setting of the grade
+was changed. The cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-36
+     - The plan kept the boundary-skew limit at 50 ps, from ``red_valid`` changing 45 ps after the registers in the 900 MHz fast view. In the 1 GHz partition's fast view ``red_data[2]`` changes 31.5 ps after them, which leaves (31.5 - 14) / 0.6 = 29 ps at SS. Even at 900 MHz ``io_rdata[5]`` changed first (39.7 ps, so 43 ps). ``scripts/port_skew.tcl`` held a fixed 50 ps, so a grade layout with 30 to 50 ps of station skew would have passed.
+     - moderate
+     - The limit is derived in every run from the partition's fast view, over every output that a top register captures (``scripts/boundary_skew_limit.py``): 29.1 ps for the grade and 42.9 ps for release 1.1's partition. ``make port-skew-bad`` adds a fast view whose ``red_valid`` changes 10% earlier.
+     - ``make GRADE=1ghz port-skew`` and ``make port-skew-bad``
+   * - DR-37
+     - The plan said a port path needs about 24 ps more at the top than flat timing shows, and set the ECO's sizing margin from that. In the trial the two references were 472.0 ps (top) and 473.8 ps (flat), and ``scan_in[15]`` read +6.2 ps at the top and +4.5 ps flat, so the shift is the build's own, not 24 ps. A later flat reference also helps outputs rather than costing them.
+     - moderate
+     - The specification gives the shift by build (23.8 ps at ``c694c0d``, 20.0 ps at release 1.1, 1.8 ps in the trial) and states that it tightens inputs only; the grade is judged on its own flat run.
+     - ``make GRADE=1ghz top-flat-timing`` beside the grade's top sign-off
+   * - DR-38
+     - The grade's tightest paths at both levels' edges are the scan ports in the functional mode (``scan_in[15]`` into a partition's first flop's SI, +6.2 ps), which carry no data there, since ``scan_en`` is held at 0 and the shift mode times them at 10 ns. The plan spent its reserve of scan-wire repeaters on them without a written reason for their budget.
+     - moderate
+     - The budget is kept as a guard, with its reason written in the specification: an at-speed test can later use the wires without new routing, and every port stays constrained. No exception is added.
+     - sign-off ``slack`` of both grades' tops and flat timing of the grade
+   * - DR-39
+     - The plan cited -107.4 ps after global routing on the 900 MHz views as the reason for the 1 GHz views, but the 1 GHz views read -122.5 ps at the same stage. The 1 GHz view's ``scan_out`` arcs are later on 6 of 8 chains, and its outputs average only 3.9 ps earlier.
+     - minor
+     - The plan now cites what does differ (placement -225.7 against -160.7 ps, hold at the tree stage -12.3 against +10.0 ps) and states that the top is timed on the partition it holds.
+     - the trial record
+   * - DR-40
+     - The comment at the head of ``signoff/lane_pair_1ghz.limits.toml`` says the port budgets are those of the 900 MHz grade. The partition keeps 400 ps inside and 567 ps outside at 1 GHz, not 444 and 634.
+     - minor
+     - The limits file is the specification's and holds no partition port budget, so it stays as it is; the budgets are in ``constraints/1ghz/period.sdc`` and ``signoff/lane_pair_1ghz.toml``.
+     - none needed
+
+These cases held: every budget of the plan recomputes (567, 167, 123, 523,
+467, 1,078 and 5,967 ps), and each hop's 900 MHz slack in the hop table is
+that of the bus plan. Hold on the neighbor hops with the 1 GHz views leaves
+about 60 ps of pin skew at FF. The trial's final layouts hold 1.46% SLVT in
+the partition and 5.00% in the top, about 1.9% over the array. The drop
+estimate scales as stated (1.65% of 3%). The ``scan_en`` cut is needed both
+ways, since the clocks' edges come 2 ps apart, and no other path between
+``clk`` and ``hclk`` lost its bound: the crossings follow the core period
+and kept over 800 ps.

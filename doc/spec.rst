@@ -397,18 +397,22 @@ bus ports, and with the neighbor partitions.
 
 Boundary skew is the clock arrival at the capturing registers less that at
 the launching registers, on a path across a partition's edge, at the slow
-corner. It must stay within 50 ps either way on every neighbor hop and on
-every path between a partition and its station or node. The limit follows
-from the port budgets. Both levels count their port delays from the mean
+corner. It must stay within a limit, either way, on every neighbor hop and
+on every path between a partition and its station or node. The limit
+follows from the port budgets. Both levels count their port delays from the mean
 clock arrival at their own registers and give the other side a minimum
 delay of 0, so hold across the edge rests on the path's own delay alone.
 The tightest case is a partition output into a top register. The fast view
-lets ``red_valid`` change about 45 ps after the partition's registers are
-clocked (182 ps clock-to-output less 137 ps of insertion), and the top
-register needs 14 ps of that (6 ps hold time and 8 ps uncertainty). The
-remaining 30 ps at FF is 50 ps at SS, because the top's tree is about 0.6
-times as fast at FF (mean latency 0.26 against 0.43 ns). Setup does not
-bind: the neighbor hop's 190 ps for the top's wire leaves over 150 ps
+of release 1.1's partition lets ``io_rdata[5]``, its earliest output into a
+top register, change 39.7 ps after the partition's registers are clocked
+(176.3 ps clock-to-output less 136.6 ps of insertion), and the top register
+needs 14 ps of that (6 ps hold time and 8 ps uncertainty). The remaining
+25.7 ps at FF are 42.9 ps at SS, because the top's tree is about 0.6 times
+as fast at FF (mean latency 0.26 against 0.43 ns). The first plan read
+``red_valid`` alone (45 ps after the registers) and gave 50 ps.
+``scripts/boundary_skew_limit.py`` derives the limit from the partition's
+own fast view in every run of ``make port-skew``, so it follows the
+partition that the top holds. Setup does not bind: the neighbor hop's 190 ps for the top's wire leaves over 150 ps
 beyond the 20 um wire at the corner, and the station paths have more.
 ``make port-skew`` measures the boundary skew on the final layout with the
 top's extracted parasitics.
@@ -544,10 +548,23 @@ layout would read at 1.000 ns.
 
 Scan chain 73 takes the AHB budget on ``hclk``. The crossings between the
 clocks and the wire from ``rst_n`` to its synchronizer are bounded at one
-core cycle, now 1,000 ps. Flat timing counts the port budgets from a mean
-clock arrival about 24 ps later than the top's sign-off does (see "Flat
-timing across both levels" in ``doc/integration.rst``), so a port path
-needs about 24 ps more at the top than the flat run shows.
+core cycle, now 1,000 ps.
+
+Flat timing counts the port budgets from the mean clock arrival over all
+registers, the partitions' among them, and the top's sign-off from the
+top's own registers. The two references differ by build: 23.8 ps at
+``c694c0d``, 20.0 ps at release 1.1 and 1.8 ps in the grade's trial
+(472.0 ps at the top, 473.8 ps flat). A later flat reference makes input
+paths tighter in the flat run by that much and output paths looser, so
+the margin that an input path needs at the top is the build's own shift,
+which ``make top-flat-timing`` shows beside the top's sign-off.
+
+The scan ports keep the op link's budget in the functional mode, where they
+carry no data (``scan_en`` is held at 0 and the shift mode times the chains
+at 10 ns). We keep it as a guard, so that a later at-speed test can launch
+and capture through these wires without new routing, and because a budget
+on every port keeps sign-off's check that every port is constrained
+meaningful. They are the grade's tightest paths at both levels' edges.
 
 Partition boundary and bus hops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,18 +657,15 @@ on ``hclk``. Release 1.1 measured 8.3 ps in the partition and 20.1 ps in
 the top.
 
 The boundary skew across a partition's edge follows from the derivation in
-"Scan and clock gating". Its hold side does not depend on the period. With
-the 900 MHz partition's fast view, ``red_valid`` changes about 45 ps after
-the partition's registers are clocked, the top register needs 14 ps of
-that, and the remaining 31 ps at FF are 50 ps at SS, as before. Its setup
-side still does not bind, because the neighbor hop's 167 ps leave over
-125 ps beyond the 20 um wire at the corner. The grade's limit on the
-boundary skew is therefore 50 ps, the same figure as the limit at the port
-registers. The 1 GHz partition has a fast view of its own, and we read
-``red_valid``'s clock-to-output and the insertion delay from it again once
-the partition is signed off. For each picosecond that ``red_valid`` changes
-earlier than 45 ps after the registers, the limit falls by about 1.7 ps at
-SS, and the lower figure is then the specification's limit for the grade.
+"Scan and clock gating". Its hold side does not depend on the period, but
+it does depend on the partition's fast view, which the grade builds anew.
+In the 1 GHz partition's view ``red_data[2]`` changes 31.5 ps after the
+registers (169.6 ps less 138.1 ps of insertion), the top register needs
+14 ps of that, and the remaining 17.5 ps at FF are 29.1 ps at SS. The
+grade's limit on the boundary skew is therefore 29.1 ps, which
+``make GRADE=1ghz port-skew`` derives from the view. Its setup side still
+does not bind, because the neighbor hop's 167 ps leave over 125 ps beyond
+the 20 um wire at the corner.
 
 Scan enable between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -765,9 +779,11 @@ the top missed on ``axi_wstrb``, where one strobe register drives 16
 outputs with ideal clocks and no buffers yet, and the clock-tree stage's
 repair met it. From the global route on, its worst paths were the scan
 ports of chains 0 to 63 in the functional mode, which at 1 GHz have 123 ps
-for the top's wire (see "Port budgets"). The 900 MHz partition's port sides
-were built for 444 ps and made these worse, while the 1 GHz partition's
-keep within 400 ps. Sign-off's own timing of the routed top passed with
+for the top's wire (see "Port budgets"). The top must be timed on the
+partition that it holds. On the 900 MHz views the placement read 65 ps
+worse (-225.7 against -160.7 ps) and hold at the tree stage missed by
+12.3 ps, while the routed scan paths were about the same on both views.
+Sign-off's own timing of the routed top passed with
 +6.2 ps of setup and +9.9 ps of hold, and flat timing across both levels
 with +4.5 ps and +8.5 ps. On the 1 GHz partition's views the top's worst
 paths after the clock tree were these (placement parasitics, so the hold
@@ -811,19 +827,19 @@ for them.
      - needed
    * - partition views under the top
      - the top is placed, timed and signed off on the 1 GHz partition's views, so the partition comes first
-     - needed (-107.4 ps after global routing on the 900 MHz views)
+     - needed (placement -225.7 against -160.7 ps, and hold at the tree stage -12.3 against +10.0 ps, on the 900 MHz views)
    * - Vt
      - logic in LVT, with SLVT where the repair needs it, at most 32% of the cells of each level and of the array
      - the repair's choice was enough (partition 1.5%, top 5.0%), with no setting
    * - sizing
      - by the repair at each stage, and the routed top's ECO sizes each path under 40 ps so that flat timing keeps its margin, as at 900 MHz
-     - the repair was enough, ``axi_wstrb`` included
+     - enough for sign-off and flat timing (+6.2 and +4.5 ps), ``axi_wstrb`` included; a sizing margin of 60 ps in the ECO, or 35 ps in the routed repair, gained at most 1.6 ps, because the tightest paths are bound by their wires
    * - placement regions near the pins
      - the stations, nodes and hub input buffers keep the regions of the 900 MHz grade
      - not needed so far, and a region at the AXI pins for the strobe register and its buffers is held in reserve
    * - repeaters and layers on the long hops
      - the repair buffers the long hops and the scan wires to the far partitions as at 900 MHz
-     - not needed up to the tree stage, and M6 and M7 with repeaters for the hops into the quad nodes and the root, out of the partitions, into the spine stations and for the scan wires are held in reserve in case routing loses what the tree stage shows
+     - not needed for sign-off; M6 and M7 with repeaters for the scan wires of chains 0 to 63, the grade's tightest paths, and for the hops into the quad nodes and the root are held in reserve
    * - clock tree
      - the targets of the 900 MHz grade, with the top's tree balanced against the 1 GHz partition's insertion delay
      - enough for the tree stage (+25.4 ps setup and +10.1 ps hold), and a tighter target at the port registers is held in reserve
