@@ -21,7 +21,8 @@ the one holding the centre of the box round those of its layers that were
 cut to about a window (under 15 um a side); layers that run past it are the
 die's boundary and shapes that stand across the clip. The windows that
 overlap the die's outline (the clip's polygon with the largest bounding
-box) are counted too: an L leaves its notch's windows empty.
+box, a rectangle's included) are counted too: an L leaves its notch's
+windows empty.
 """
 
 import glob
@@ -68,9 +69,12 @@ def outline_windows(layout, die, grid, pitch):
     outline = None
     for layer in layout.layer_indexes():
         for shape in top.shapes(layer).each():
-            if not (shape.is_polygon() or shape.is_simple_polygon()):
+            if shape.is_box():
+                polygon = db.DPolygon(shape.dbox)
+            elif shape.is_polygon() or shape.is_simple_polygon():
+                polygon = shape.dpolygon
+            else:
                 continue
-            polygon = shape.dpolygon
             if outline is None or polygon.bbox().area() > outline.bbox().area():
                 outline = polygon
     if outline is None:
@@ -174,6 +178,8 @@ def main(runs):
         print(f"drc windows: {run}: {sampled} clips, {len(cells)} distinct windows")
     union = set().union(*covered.values())
     print(f"drc windows: all {len(runs)} runs: {len(union)} distinct windows of {total} ({100 * len(union) / total:.1f}%)")
+    if in_outline and in_outline < len(union):
+        sys.exit(f"drc windows: the outline found holds {in_outline} windows, fewer than the {len(union)} covered")
     if in_outline:
         print(f"drc windows: {in_outline} of the {total} windows overlap the die's outline; "
               f"the runs covered {100 * len(union) / in_outline:.1f}% of those")
