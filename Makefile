@@ -52,8 +52,11 @@ TOP := $(BUILD)/simd_array
 LP_SDC := $(SDC_DIR)/lane_pair.sdc
 LP_SDC_FILES := $(LP_SDC) $(GRADE_SDC)
 LP_SETTINGS := flow/lane_pair/settings.tcl $(if $(GRADE),$(GRADE_SETTINGS)/lane_pair/settings.tcl)
-TOP_SDC := $(SDC_DIR)/simd_array.sdc $(SDC_DIR)/simd_array_crossings.sdc $(GRADE_SDC)
-TOP_SYNTH_SDC := $(SDC_DIR)/simd_array.sdc
+# The grade's synthesis and layout read its flow SDC, which adds to the
+# shared file what only they need (constraints/1ghz/simd_array_flow.sdc).
+TOP_MAIN_SDC := $(SDC_DIR)/simd_array.sdc
+TOP_SYNTH_SDC := $(if $(GRADE),$(SDC_DIR)/simd_array_flow.sdc,$(TOP_MAIN_SDC))
+TOP_SDC := $(TOP_MAIN_SDC) $(SDC_DIR)/simd_array_crossings.sdc $(GRADE_SDC) $(filter-out $(TOP_MAIN_SDC),$(TOP_SYNTH_SDC))
 TOP_SETTINGS := flow/simd_array/settings.tcl $(if $(GRADE),$(GRADE_SETTINGS)/simd_array/settings.tcl)
 LP_RUN := build/signoff/lane_pair$(GRADE_NAME)
 TOP_RUN ?= build/signoff/simd_array$(GRADE_NAME)

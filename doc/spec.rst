@@ -678,11 +678,13 @@ does not divide 2,222 ps. The edges of the two clocks then come as close as
 19,998 ps and a ``clk`` edge at 20,000 ps, for example), and a ``scan_en``
 path between the clocks would have only that. The first top synthesis at
 1 GHz missed its clock by 1,090 ps on such paths.
-``constraints/1ghz/simd_array.sdc`` therefore times ``scan_en`` into each
-flop on the budget of that flop's clock and cuts the paths that reach it
-through ``scan_en`` from the other clock, in both directions. Nothing is
-lost at sign-off, which holds ``scan_en`` constant in both modes, and
-``scan_en`` changes only between shift and capture.
+``constraints/1ghz/simd_array_flow.sdc``, which synthesis and layout read,
+therefore times ``scan_en`` into each flop on the budget of that flop's
+clock and cuts the paths that reach it through ``scan_en`` from the other
+clock, in both directions. Sign-off holds ``scan_en`` constant in both
+modes, where these paths do not exist, so its modes read the shared
+``constraints/1ghz/simd_array.sdc`` without the cut, and ``scan_en``
+changes only between shift and capture.
 
 SRAM power and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

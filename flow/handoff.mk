@@ -31,10 +31,10 @@ $(LP_SIGNOFF)/% $(TOP_SIGNOFF)/%:
 # without their driving cell, on the sign-off extraction, with the
 # partition's view of the same corner. The slow session also writes the LEF
 # abstract.
-$(HANDOFF_TOP)/views.sdc: $(TOP_SYNTH_SDC)
+$(HANDOFF_TOP)/views.sdc: $(TOP_MAIN_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-TOP_VIEW_INPUTS := $(HANDOFF_TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/views.sdc $(filter-out $(TOP_SYNTH_SDC),$(TOP_SDC)) \
+TOP_VIEW_INPUTS := $(HANDOFF_TOP)/6_final.odb $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/views.sdc $(filter-out $(TOP_MAIN_SDC),$(TOP_SDC)) \
   flow/simd_array/views.tcl flow/view_constraints.tcl $(TOP_SETTINGS) flow/simd_array/constraints.tcl $(FLOW_COMMON) \
   flow/handoff.mk
 TOP_VIEW_RUN = FINAL=$(HANDOFF_TOP)/6_final.odb SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef SDC=$(HANDOFF_TOP)/views.sdc

@@ -67,13 +67,3 @@ set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$fabric -max 1111 [get_ports {scan_out[73]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[73]}]
 
-# scan_en between the clocks
-#
-# The 1000 ps core period does not divide the 2222 ps fabric period, so the
-# two clocks' edges come as close as 2 ps apart (an hclk edge at 19,998 ps
-# and a clk edge at 20,000 ps), and scan_en timed on one clock's budget would
-# have those few picoseconds to reach the other clock's flops.
-# Each flop takes scan_en on its own clock's budget above; the other clock's
-# budget is cut. Sign-off holds scan_en by case analysis in both modes.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
