@@ -74,3 +74,29 @@ The project's checks on the grade's final layouts::
     FIGURE boundary_neighbor_skew_ps -20.4
     FIGURE boundary_station_skew_ps -34.6
     FAIL port-skew boundary: station path -34.6 ps over the specification's 29.1 ps
+
+The 900 MHz grade after the shared changes
+------------------------------------------
+
+The grade reads its settings through a line at the end of each 900 MHz
+settings file, and ``flow/top.mk`` and ``flow/lane_pair/floorplan.tcl``
+changed with it, so every stage of both 900 MHz levels and of the ECO was
+run again on the working build (``41dbd39``, and the floorplan stage again
+at ``a3d68cb``). The files came out the same as release 1.1's: top DEF
+``3ad30f1adfb8``, netlist ``5dea4e4dbc29``, GDS ``289285bcee99``, partition
+GDS ``ebbc2e39b467``, ECO DEF ``e2bd9d3f6e45``, netlist ``b59f83186ed9``,
+GDS ``c67a974eeb0b`` and database ``74af5d8f599b``, and every stage
+figure equals the release build's::
+
+    simd_array  final         netlist_digest                           5dea4e4dbc294321   5dea4e4dbc294321
+    simd_array  gds           digest 6_final.gds                       289285bcee99039e   289285bcee99039e
+    PASS stage-figures: all 160 figures equal in build and the release 1.1 build
+
+A finding on release 1.1's hand-off
+-----------------------------------
+
+``make handoff`` copied the top's SPEF from the release 1.0.3 top's
+sign-off run, not from the ECO top's, so release 1.1's hand-off holds
+release 1.0.3's parasitics (``4a0432f14a9f``) beside the ECO top's netlist,
+whose own extraction is ``d31b73cec6ef``. The hand-off now takes the SPEF
+from the sign-off run of the top that it hands off, at both grades.

@@ -550,3 +550,57 @@ partitions' or the taps'.
      - not global-routed again (the ECO's nets routed incrementally)
      - 0
      - 4,276
+   * - ``2026-12-21-1ghz-trial`` (``41dbd39``, 1 GHz with the 900 MHz settings, the partition sized from its netlist)
+     - ``lane_pair`` 1 GHz
+     - sign-off: every check but ``record``
+     - +45.0 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 3,677
+   * - ``2026-12-21-1ghz-trial`` (``a3d68cb``, the released outline)
+     - ``lane_pair`` 1 GHz
+     - final
+     - +27.5 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - 0
+     - 3,652
+   * - ``2026-12-21-1ghz-trial`` (``41dbd39``, on the 900 MHz partition's views)
+     - ``simd_array`` 1 GHz
+     - global route
+     - -107.4 (global route)
+     - -4,762
+     - -13.1
+     - 0 (3,776 edges over the adjusted capacity)
+     - not routed
+     - 4,015
+   * - ``2026-12-21-1ghz-trial`` (``a3d68cb``, on the 1 GHz partition's views, released outline)
+     - ``simd_array`` 1 GHz
+     - GDS; sign-off probe of slack, clocks, electrical and frozen
+     - -5.6 (ECO stage), +6.2 (sign-off)
+     - -12 (ECO stage)
+     - +10.2 (ECO stage), +9.9 (sign-off)
+     - 0 (2,224 edges over the adjusted capacity)
+     - 0
+     - 4,051
+   * - ``2026-12-21-1ghz-grade`` (``e036411``, working build)
+     - ``lane_pair`` 1 GHz
+     - signed off
+     - +41.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 3,652
+   * - ``2026-12-21-1ghz-grade`` (``6eba727``, working build; the layout of ``e036411``)
+     - ``simd_array`` 1 GHz
+     - sign-off: every check but ``exceptions``; ``port-skew`` missed
+     - +6.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0 (2,224 edges over the adjusted capacity)
+     - 0
+     - 4,051
