@@ -242,3 +242,48 @@ sky130 and IHP kits only. On ASAP7 it stops with "asap7 has no deck for
 drawn layouts". ``scripts/check_abstract.py`` stands in for it. The
 partition's abstract is also held by the top's sign-off run (its
 ``macros`` check compares it with the LEF that the top was built with).
+
+The 1 GHz grade
+---------------
+
+``make GRADE=1ghz handoff`` collects the 1 GHz grade in
+``build/handoff/1ghz/``, beside release 1.1's in ``build/handoff/``. It
+writes the same 18 files in the same two folders (``lane_pair/`` and
+``simd_array/``) and runs the same checks. Every file comes from the
+grade's own partition and top and from their sign-off runs, as the table
+shows beside release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - release 1.1 (``build/handoff/``)
+     - 1 GHz grade (``build/handoff/1ghz/``)
+   * - ``lane_pair`` layout, netlist, views and abstract
+     - ``build/lane_pair``
+     - ``build/1ghz/lane_pair``
+   * - ``lane_pair`` SPEF and SDC
+     - ``build/signoff/lane_pair``
+     - ``build/signoff/lane_pair_1ghz``
+   * - ``simd_array`` layout, netlist, views and abstract
+     - ``build/simd_array_eco``
+     - ``build/1ghz/simd_array``
+   * - ``simd_array`` SPEF and SDC
+     - ``build/signoff/simd_array_eco``
+     - ``build/signoff/simd_array_1ghz``
+   * - flat timing reports
+     - ``make eco-flat-timing``
+     - ``make GRADE=1ghz top-flat-timing``
+
+The grade's top views are written from its final top with the grade's
+partition views of the same corner, and its GDS holds the grade's partition
+GDS. Its SDC files are those that the grade's sign-off read, from
+``constraints/1ghz/`` with ``clk`` at 1,000 ps. Its abstract is checked
+against the grade's final DEF as described above. The pins and the outline
+are those of release 1.1, which the grade's sign-off holds with its
+``[frozen]`` check (``doc/integration.rst``, section "The 1 GHz grade").
+The grade's layout stages have their own keys in ``build/1ghz/``, and
+``THREADS`` must again be the count that built them.
+
+On the working build at ``e036411`` the grade's hand-off has not been run.
+Only its flat timing reports stand in ``build/handoff/1ghz/simd_array/``.
