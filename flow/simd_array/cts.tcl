@@ -95,6 +95,7 @@ proc driver_location {pin} {
 set insertion [insertion_table $::env(PARTITION_LIB)]
 set partitions [get_cells -filter "ref_name == $partition_master" *]
 set port_registers {}
+set own_registers {}
 foreach part $partitions {
   set name [get_full_name $part]
   set ends [concat [get_fanin -to [get_pins "$name/bc_valid $name/io_valid"] -startpoints_only -flat] \
@@ -104,7 +105,10 @@ foreach part $partitions {
     if {$cell eq "" || [get_property $cell ref_name] eq $partition_master} continue
     if {[string match ICG* [get_property $cell ref_name]]} continue
     set clock [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$clock ne ""} { dict set port_registers [get_full_name $clock] $clock }
+    if {$clock ne ""} {
+      dict set port_registers [get_full_name $clock] $clock
+      dict set own_registers $name [get_full_name $clock] $clock
+    }
   }
 }
 
@@ -144,7 +148,16 @@ for {set pass 0} {$pass < 12} {incr pass} {
   dict for {branch values} $branches {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     if {[lindex $branch 0] eq "partition"} {
-      if {$station_median - $mean < $partition_balance_tolerance} continue
+      # With partition_balance_reference own, a partition is held to the
+      # middle of the arrivals at the stations and nodes on its own ports,
+      # since the boundary skew takes the worst of them either way; else to
+      # the median over all stations and nodes.
+      set reference $station_median
+      if {$partition_balance_reference eq "own"} {
+        set own [lmap clock [dict values [dict get $own_registers [lindex $branch 1]]] {get_property $clock arrival_max_rise}]
+        set reference [expr {([tcl::mathfunc::min {*}$own] + [tcl::mathfunc::max {*}$own]) / 2.0}]
+      }
+      if {$reference - $mean < $partition_balance_tolerance} continue
     } elseif {$median - $mean < $clock_balance_tolerance} continue
     set load [dict get $loads $branch]
     insert_buffer -buffer_cell $clock_delay_cell -load_pins $load -buffer_name clock_delay -net_name clock_delay \

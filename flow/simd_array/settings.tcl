@@ -56,6 +56,7 @@ set clock_max_skews {30 45 63 80}
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 30
 set partition_balance_tolerance 15
+set partition_balance_reference stations
 set hold_margin 10
 set routed_setup_margin 20
 # The routed ECO sizes, in place, every path under this setup slack
