@@ -667,6 +667,16 @@ grade's limit on the boundary skew is therefore 29.1 ps, which
 does not bind, because the neighbor hop's 167 ps leave over 125 ps beyond
 the 20 um wire at the corner.
 
+The 900 MHz tree holds each partition's registers to the median arrival of
+all stations and nodes, within 15 ps. With the grade's tighter limit that
+was not enough: ``u_part2`` stood 34.6 ps before one of the two stations
+that launch into it, while the nodes that capture from it were 18 to 23 ps
+after it. The grade's tree therefore holds each partition to the middle of
+the arrivals at the stations and nodes on its own ports
+(``partition_balance_reference own`` in ``flow/1ghz/simd_array/settings.tcl``),
+which gave ``u_part2`` one delay buffer and brought every station path
+within 13.1 ps and every neighbor hop within 27.7 ps.
+
 Scan enable between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -843,8 +853,8 @@ for them.
      - the repair buffers the long hops and the scan wires to the far partitions as at 900 MHz
      - not needed for sign-off; M6 and M7 with repeaters for the scan wires of chains 0 to 63, the grade's tightest paths, and for the hops into the quad nodes and the root are held in reserve
    * - clock tree
-     - the targets of the 900 MHz grade, with the top's tree balanced against the 1 GHz partition's insertion delay
-     - enough for the tree stage (+25.4 ps setup and +10.1 ps hold), and a tighter target at the port registers is held in reserve
+     - the targets of the 900 MHz grade, with the top's tree balanced against the 1 GHz partition's insertion delay, and each partition against its own stations and nodes
+     - needed: each partition held to the middle of the stations and nodes on its own ports, where the 900 MHz tree left a station path at -34.6 ps against the grade's 29.1 ps
    * - power grid
      - unchanged, with the same bumps
      - not needed (estimated drop 1.65% of 3%)
