@@ -13,14 +13,22 @@ mkdir -p build
 # both read, is made once before the grades part.
 make eco-source || exit 1
 
+# Every layout comes first: the 1 GHz top's frozen check reads release 1.1's
+# final top, which the ECO builds.
+layouts_900() {
+  make final gds views top-final eco-final
+}
+
+layouts_1ghz() {
+  make GRADE=1ghz final gds views top-final grade-designs
+}
+
 grade_900() {
   local status=0
-  make final gds views || status=1
   signoff run signoff/lane_pair.toml -j 8 ${SIGNOFF_ARGS:-} --out build/signoff/lane_pair || status=1
   make top-signoff || status=1
   make top-flat-timing || status=1
   make checks || status=1
-  make eco-final || status=1
   make eco-signoff || status=1
   make eco-flat-timing || status=1
   make eco-checks || status=1
@@ -29,7 +37,6 @@ grade_900() {
 
 grade_1ghz() {
   local status=0
-  make GRADE=1ghz final gds views grade-designs || status=1
   signoff run signoff/lane_pair_1ghz.toml -j 8 ${SIGNOFF_ARGS:-} --out build/signoff/lane_pair_1ghz || status=1
   make GRADE=1ghz top-signoff || status=1
   make GRADE=1ghz top-flat-timing || status=1
@@ -38,12 +45,19 @@ grade_1ghz() {
 }
 
 SECONDS=0
+status=0
+layouts_900 > build/layouts_900.log 2>&1 &
+first=$!
+layouts_1ghz > build/layouts_1ghz.log 2>&1 &
+second=$!
+wait $first || { echo "signoff: the 900 MHz grade's layouts failed (build/layouts_900.log)"; status=1; }
+wait $second || { echo "signoff: the 1 GHz grade's layouts failed (build/layouts_1ghz.log)"; status=1; }
+echo "signoff: layouts of both grades in $SECONDS s"
+
 grade_900 > build/signoff_900.log 2>&1 &
 first=$!
 grade_1ghz > build/signoff_1ghz.log 2>&1 &
 second=$!
-
-status=0
 wait $first || { echo "signoff: the 900 MHz grade failed (build/signoff_900.log)"; status=1; }
 wait $second || { echo "signoff: the 1 GHz grade failed (build/signoff_1ghz.log)"; status=1; }
 grep -h -E '^SIGNOFF |^(PASS|FAIL) |^flat [a-z]+: ' build/signoff_900.log build/signoff_1ghz.log
