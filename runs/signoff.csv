@@ -77,3 +77,23 @@ simd_array-eco,setup_slack_ns,0.053596
 simd_array-eco,synth_cells,16187
 simd_array-eco,timed_endpoints,28326
 simd_array-eco,wire_length_um,627623
+simd_array_1ghz,bench_beats_per_cycle,1
+simd_array_1ghz,bench_cycles,23506
+simd_array_1ghz,bench_fma_per_cycle,16
+simd_array_1ghz,bench_handover_cycles,1
+simd_array_1ghz,bench_op_to_result_cycles,15
+simd_array_1ghz,bench_workload_from_ns,1687
+simd_array_1ghz,bench_workload_to_ns,18971
+simd_array_1ghz,cell_area_um2,4366.75
+simd_array_1ghz,core_area_um2,128113
+simd_array_1ghz,die_area_um2,128113
+simd_array_1ghz,excepted_endpoints,576
+simd_array_1ghz,exceptions,8
+simd_array_1ghz,hold_slack_ns,0.010046
+simd_array_1ghz,max_delays_ns,1
+simd_array_1ghz,period_ns,1
+simd_array_1ghz,power_mw,285.954
+simd_array_1ghz,setup_slack_ns,0.005428
+simd_array_1ghz,synth_cells,16094
+simd_array_1ghz,timed_endpoints,28326
+simd_array_1ghz,wire_length_um,636175
