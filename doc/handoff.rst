@@ -230,7 +230,7 @@ clocks, the specification's uncertainty and sign-off's derating, and
 without the port budgets, which would need the registers inside the
 netlist. Its slacks are therefore not the sign-off figures, and the hold
 slacks of inputs come out negative. The check compares the two sides only.
-The 5 ps tolerance is 0.45% of the core period, and covers the model's
+The 5 ps tolerance is 0.45% of the 900 MHz period (0.5% at 1 GHz), and covers the model's
 table lookup. With the inputs' tables from the timer, all 84 slacks agree
 within 0.53 ps. The model writer's own views fail on 9: ``axi_rvalid``'s
 setup, 7.1 to 13.2 ps less slack than flat timing at both slews and every
@@ -285,5 +285,8 @@ are those of release 1.1, which the grade's sign-off holds with its
 The grade's layout stages have their own keys in ``build/1ghz/``, and
 ``THREADS`` must again be the count that built them.
 
-On the working build at ``e036411`` the grade's hand-off has not been run.
-Only its flat timing reports stand in ``build/handoff/1ghz/simd_array/``.
+After release 1.2's sign-off run, ``make handoff`` and ``make GRADE=1ghz
+handoff`` each passed every step on the clean-checkout build of
+``da9ee43`` (86 s and 88 s): 18 files, both abstracts, and the top's
+Liberty views within 0.54 ps and 0.50 ps of flat timing on 84 slacks
+(``runs/2026-12-22-release-1.2.rst``).
