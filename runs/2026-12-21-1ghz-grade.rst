@@ -100,3 +100,50 @@ sign-off run, not from the ECO top's, so release 1.1's hand-off holds
 release 1.0.3's parasitics (``4a0432f14a9f``) beside the ECO top's netlist,
 whose own extraction is ``d31b73cec6ef``. The hand-off now takes the SPEF
 from the sign-off run of the top that it hands off, at both grades.
+
+The boundary skew
+-----------------
+
+``make GRADE=1ghz port-skew`` failed on the grade's first layout: a station
+path of ``u_part2`` read -34.6 ps against the grade's limit of 29.1 ps
+(DR-36). The tree holds each partition's registers to the median arrival
+of all stations and nodes, within 15 ps, and ``u_part2`` stood 9 ps before
+that median at the tree stage, so it got no delay buffer. On the signed-off
+parasitics its two launching stations arrived 18.1 and 34.6 ps after its
+registers, and the nodes that capture from it 18.1 to 23.3 ps after.
+
+Three runs followed, each on a build folder of its own with the sign-off
+command's timing on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - station path, neighbor hop (ps)
+     - top setup, hold at sign-off (ps)
+     - flat setup (ps)
+   * - 900 MHz tree (the first layout)
+     - -34.6, -20.4
+     - +6.2, +9.9
+     - +4.5
+   * - partitions within 8 ps of the stations' median
+     - -29.5 (``u_part3``), -17.3
+     - +10.8, +9.0
+     - +2.7
+   * - each partition to the mean of its own stations and nodes
+     - the same tree as the first
+     - 
+     - 
+   * - each partition to the middle of its own stations and nodes (kept)
+     - -13.1, -27.7
+     - +5.4, +10.0
+     - +0.1
+
+The mean of a partition's own registers is set by its 130 capturing nodes,
+so it did not move; the middle of their range answers the check, which
+takes the worst either way. With it, ``u_part2`` got one delay buffer
+(registers at 527.6 ps at the tree stage against 501.9 ps) and nothing
+else changed. The setting is ``partition_balance_reference own`` in
+``flow/1ghz/simd_array/settings.tcl``; the 900 MHz grade keeps the median,
+and its files came out the same in release 1.2's run. The cost is margin:
+flat timing keeps +0.1 ps, on ``axi_wdata[26]``.
