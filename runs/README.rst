@@ -604,3 +604,39 @@ partitions' or the taps'.
      - 0 (2,224 edges over the adjusted capacity)
      - 0
      - 4,051
+   * - ``2026-12-21-1ghz-grade`` (``e036411``, probe build, partitions within 8 ps of the stations' median)
+     - ``simd_array`` 1 GHz
+     - sign-off probe of slack and clocks; ``port-skew`` missed (-29.5 ps)
+     - +10.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+   * - ``2026-12-21-1ghz-grade`` (``e036411`` with ``partition_balance_reference own``, probe build)
+     - ``simd_array`` 1 GHz
+     - sign-off probe of slack, clocks, electrical and frozen; ``port-skew`` passed
+     - +5.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - not recorded
+     - 0
+     - 4,367
+   * - ``2026-12-22-release-1.2`` (``da9ee43``, clean checkout, both grades)
+     - ``lane_pair`` 1 GHz
+     - signed off, release run passed
+     - +41.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 3,652
+   * - ``2026-12-22-release-1.2`` (``da9ee43``, clean checkout, both grades)
+     - ``simd_array`` 1 GHz
+     - signed off (run again once release 1.1's top was built)
+     - +5.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - not recorded
+     - 0
+     - 4,367
