@@ -44,6 +44,21 @@ The release bars (``--release``), each with its own ``--out``, in the same
 checkout::
 
     SIGNOFF PASS lane_pair_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS simd_array_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+The hand-off of each grade then ran in that checkout on the same build,
+and passed every step: ``make handoff`` (release 1.1's files, 86 s) and
+``make GRADE=1ghz handoff`` (88 s)::
+
+    PASS handoff: 18 files in build/handoff/1ghz
+    PASS abstract lane_pair: pins equal to the design's and on the outline's edge, obstructions cover the die
+    PASS abstract simd_array: pins equal to the design's and on the notch's edge, obstructions cover the die
+    PASS liberty arcs: 84 slacks within 5 ps of flat timing, the largest difference 0.50 ps
+
+CI (``.ci/run``) passed on a fresh clone of ``2c2ad8f`` with an empty home
+and a bare environment in 999 s, with the top's release run and drc draws
+beside it; it now runs the early sign-off of both levels of the 1 GHz
+grade too.
 
 The flat timing and the project's checks of both grades in the clean
 checkout all passed. Those of the 1 GHz grade::
