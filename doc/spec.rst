@@ -862,6 +862,7 @@ for them.
      - unchanged, the partition at about 54.2%
      - needed as a setting, since the netlist alone gave a partition 0.43 um wider
 
-The routed and signed-off figures of both levels at 1.000 ns, with flat
-timing and the project's checks, will be recorded in ``runs/`` and in the
-README's table of targets.
+The signed-off figures of both levels at 1.000 ns, with flat timing and
+the project's checks, are in ``runs/2026-12-22-release-1.2.rst`` and in the
+README's table of targets: setup +41.0 ps in the partition and +5.4 ps at
+the top, +0.1 ps in flat timing, with every check passing.
