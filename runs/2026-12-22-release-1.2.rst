@@ -145,15 +145,66 @@ Before and after
      - 99.7%, 99.1%; 100%
      - 99.7%, 99.1%; 100%
 
+Drc draws after the release
+---------------------------
+
+The drc check draws a fifth of the die's 10 um windows a run (36 of a
+partition's 96, 265 of the top's 1,325), and ``--seed`` draws others. After
+the release run the spare cores drew more windows of both grades' layouts
+(``--only drc --seed N``, each with its own ``--out``), and
+``scripts/drc_windows.py`` counted the windows covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - draws
+     - windows covered
+     - left
+     - markers
+   * - 1 GHz partition
+     - the release run's and seeds 1 to 11
+     - 79 of 96
+     - 17
+     - none
+   * - release 1.1's partition
+     - the release run's and seeds 1 to 10
+     - 77 of 96
+     - 19
+     - none
+   * - 1 GHz top
+     - the release run's and seeds 1 and 2
+     - 444 of the L's 1,039
+     - 595
+     - one, found by both seeds
+   * - release 1.1's ECO top
+     - release 1.1's draw, seeds 1 to 3 and seed 4
+     - 548 of the L's 1,039
+     - 491
+     - none
+
+Seeds 1 and 2 of the 1 GHz top both reached one marker that the release
+run's draw had not: M3.S.6, corner-to-corner spacing between two M3 shapes
+under 20 nm, at (150.03, 127.40) to (150.06, 127.43) um, near the west
+stations::
+
+    FAIL  drc          3 of 4 items passed, 1805 s
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (150.05, 127.42) in simd_array; stock blocks have none
+
+The router's own checker read no violation there. It stands open in
+``signoff/pending`` (``drc_1ghz_top_window``): the next step is a scripted
+stage on the routed top that routes the nets at that corner again, then
+the top's whole sign-off and that window's draw again. The draws stopped
+when the session's time ran out, with the windows above left.
+
 Not run or not covered
 ----------------------
 
-- The drc check draws a fifth of the die's 10 um windows a run. The 1 GHz
-  partition's draws (the default and seeds 1 to 3 on the working build,
-  whose partition is the release's) covered 57 of its 96 windows, so 39
-  are left. The 1 GHz top's single draw covered 265 of 1,325 windows.
-  Release 1.1's draws stand as recorded (``runs/2026-12-21-eco-wait-count.rst``:
-  503 of the L's 1,039 windows). No other draw ran, because the closure
-  and release runs took the cores.
 - The margins of the 1 GHz top are thin (+5.4 ps at sign-off, +0.1 ps
   flat, on ``axi_wdata[26]``).
+- The clean clone of the release run lay outside the folder that holds the
+  locked limits, so its ``lock`` checks were not applicable; the top's
+  second run and both release runs of the grade, from a checkout beside
+  that folder, passed ``lock``.
+- ``make signoff`` at ``2c2ad8f``, which builds every layout first, has not
+  been run whole; its only change is the order of the steps.
