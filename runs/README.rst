@@ -638,5 +638,5 @@ partitions' or the taps'.
      - 0
      - +10.0 (sign-off)
      - not recorded
-     - 0
+     - 0 in the release draw; 1 (M3.S.6) in the draws of seeds 1 and 2
      - 4,367
