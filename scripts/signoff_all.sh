@@ -44,22 +44,23 @@ grade_1ghz() {
   return $status
 }
 
+# Two steps side by side, each into its own log under build/: STEP LOG STEP LOG
+side_by_side() {
+  local result=0 first second
+  $1 > build/$2.log 2>&1 &
+  first=$!
+  $3 > build/$4.log 2>&1 &
+  second=$!
+  wait $first || { echo "signoff: $1 failed (build/$2.log)"; result=1; }
+  wait $second || { echo "signoff: $3 failed (build/$4.log)"; result=1; }
+  return $result
+}
+
 SECONDS=0
 status=0
-layouts_900 > build/layouts_900.log 2>&1 &
-first=$!
-layouts_1ghz > build/layouts_1ghz.log 2>&1 &
-second=$!
-wait $first || { echo "signoff: the 900 MHz grade's layouts failed (build/layouts_900.log)"; status=1; }
-wait $second || { echo "signoff: the 1 GHz grade's layouts failed (build/layouts_1ghz.log)"; status=1; }
+side_by_side layouts_900 layouts_900 layouts_1ghz layouts_1ghz || status=1
 echo "signoff: layouts of both grades in $SECONDS s"
-
-grade_900 > build/signoff_900.log 2>&1 &
-first=$!
-grade_1ghz > build/signoff_1ghz.log 2>&1 &
-second=$!
-wait $first || { echo "signoff: the 900 MHz grade failed (build/signoff_900.log)"; status=1; }
-wait $second || { echo "signoff: the 1 GHz grade failed (build/signoff_1ghz.log)"; status=1; }
+side_by_side grade_900 signoff_900 grade_1ghz signoff_1ghz || status=1
 grep -h -E '^SIGNOFF |^(PASS|FAIL) |^flat [a-z]+: ' build/signoff_900.log build/signoff_1ghz.log
 echo "signoff: both grades in $SECONDS s"
 exit $status
