@@ -280,4 +280,5 @@ include flow/checks.mk
 
 # The release 1.1 ECO, and the hand-off views and their checks
 include flow/eco.mk
+include flow/metal_eco.mk
 include flow/handoff.mk

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Both speed grades from the checkout to GDS, with the sign-off command and
-# the project's own checks at every level: the 900 MHz grade (partition, top
-# and release 1.1's ECO on the routed top) and the 1 GHz grade (partition and
-# top), side by side. Each step runs even when an earlier one fails, and the
-# script fails if any did. SIGNOFF_ARGS goes to every sign-off run (--record,
-# after a change that moves the recorded figures).
+# the project's own checks at every level: the 900 MHz grade (partition, top,
+# release 1.1's ECO on the routed top and the metal-only ECO on that) and the
+# 1 GHz grade (partition, top and the metal-only ECO on it), side by side.
+# Each step runs even when an earlier one fails, and the script fails if any
+# did. SIGNOFF_ARGS goes to every sign-off run (--record, after a change that
+# moves the recorded figures).
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build
@@ -14,13 +15,13 @@ mkdir -p build
 make eco-source || exit 1
 
 # Every layout comes first: the 1 GHz top's frozen check reads release 1.1's
-# final top, which the ECO builds.
+# final top, which the ECO builds. The mended tops follow the released ones.
 layouts_900() {
-  make final gds views top-final eco-final
+  make final gds views top-final eco-final metal-final
 }
 
 layouts_1ghz() {
-  make GRADE=1ghz final gds views top-final grade-designs
+  make GRADE=1ghz final gds views top-final grade-designs metal-final
 }
 
 grade_900() {
@@ -32,6 +33,9 @@ grade_900() {
   make eco-signoff || status=1
   make eco-flat-timing || status=1
   make eco-checks || status=1
+  make metal-signoff || status=1
+  make metal-flat-timing || status=1
+  make metal-checks || status=1
   return $status
 }
 
@@ -41,6 +45,9 @@ grade_1ghz() {
   make GRADE=1ghz top-signoff || status=1
   make GRADE=1ghz top-flat-timing || status=1
   make GRADE=1ghz checks || status=1
+  make GRADE=1ghz metal-signoff || status=1
+  make GRADE=1ghz metal-flat-timing || status=1
+  make GRADE=1ghz metal-checks || status=1
   return $status
 }
 
