@@ -12,6 +12,7 @@ for the records; it judges nothing.
     $PYTHON_EXE scripts/drc_windows.py --save LIST --seed SEED RUN
     $PYTHON_EXE scripts/drc_windows.py --eco DEF CHANGES RUN_OR_LIST ...
     $PYTHON_EXE scripts/drc_windows.py --table RUN_OR_LIST ...
+    $PYTHON_EXE scripts/drc_windows.py --cells RUN_OR_LIST ...
 
 --table prints, in place of the summary, a reStructuredText table with a
 row for each run: layout, seed, windows drawn, windows no earlier run of
@@ -23,6 +24,12 @@ so that the clips can be deleted afterwards; keep the run's report.json.
 The report does not name the seed, so it is given (default for a run
 without --seed). A list is held to each of its runs' report.json when it
 is read, and to the run's clips while they are still there.
+
+With --cells, the windows that no run reached are also sorted by what the
+layout's DEF places in them: windows where a logic cell of the level itself
+stands (a cell other than filler, tap, decap or a macro such as a partition
+or an SRAM, counted by its origin), and the rest, which hold only fill, taps,
+the level's wires and the macros' own shapes.
 
 With --eco, it also finds the windows that hold a cell that an ECO added or
 a wire of a net that it routed again (CHANGES is the ECO stage's record),
@@ -357,7 +364,40 @@ def eco_windows(def_path, changes_path, grid_of):
     return windows
 
 
-def report_layout(runs):
+# masters that are not the level's own logic
+NOT_LOGIC = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+
+def logic_cells(def_path, sha, grid_of):
+    """Logic cells of the level by window, counted at each cell's origin;
+    macros (a master without the kit's cell suffix) are left out. The DEF
+    is read at its path from the current folder, and must be the runs' own."""
+    if not os.path.isfile(def_path):
+        fail(f"--cells: the layout's DEF {def_path} is not here")
+    with open(def_path, "rb") as handle:
+        raw = handle.read()
+    if hashlib.sha256(raw).hexdigest() != sha:
+        fail(f"--cells: {def_path} is not the DEF that the runs took (sha256 {sha[:12]})")
+    text = raw.decode()
+    if "\nCOMPONENTS" not in text or "END COMPONENTS" not in text:
+        fail(f"--cells: {def_path} has no COMPONENTS section")
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    counts = {}
+    placed = 0
+    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components, re.M):
+        placed += 1
+        master = match.group(2)
+        if NOT_LOGIC.match(master) or "_ASAP7_" not in master:
+            continue
+        window = grid_of(int(match.group(3)) / scale, int(match.group(4)) / scale)
+        counts[window] = counts.get(window, 0) + 1
+    if not placed:
+        fail(f"--cells: no placed component in {def_path}")
+    return counts
+
+
+def report_layout(runs, cells=False):
     first = runs[0]
     print(f"drc windows: {first['name']}, {first['def']} {first['sha'][:12]}")
     for run in runs[1:]:
@@ -389,6 +429,16 @@ def report_layout(runs):
         for column, row in missed:
             print(f"drc windows:     {column},{row}  {left + column * pitch[0]:.2f} {bottom + row * pitch[1]:.2f} "
                   f"{left + (column + 1) * pitch[0]:.2f} {bottom + (row + 1) * pitch[1]:.2f}")
+        if cells:
+            counts = logic_cells(first["def"], first["sha"], lambda x, y: (int((x - left) // pitch[0]), int((y - bottom) // pitch[1])))
+            with_logic = [window for window in missed if counts.get(window)]
+            print(f"drc windows:   of those not drawn, {len(with_logic)} hold logic cells of the level "
+                  f"({sum(counts[window] for window in with_logic)} cells; the drawn windows hold "
+                  f"{sum(counts.get(window, 0) for window in covered)} of its {sum(counts.values())}), "
+                  f"{len(missed) - len(with_logic)} only fill, taps, wires and macros")
+            if with_logic:
+                print("drc windows:   not drawn, with logic cells (column,row:cells): "
+                      + " ".join(f"{column},{row}:{counts[(column, row)]}" for column, row in with_logic))
     return covered, pitch
 
 
@@ -419,10 +469,13 @@ def print_table(layouts):
 def main(arguments):
     eco = save_to = seed = None
     table = False
-    while arguments[:1] in (["--eco"], ["--save"], ["--seed"], ["--table"]):
+    cells = False
+    while arguments[:1] in (["--eco"], ["--save"], ["--seed"], ["--table"], ["--cells"]):
         option = arguments.pop(0)
         if option == "--table":
             table = True
+        elif option == "--cells":
+            cells = True
         elif option == "--eco":
             eco, arguments = arguments[:2], arguments[2:]
         elif option == "--save":
@@ -469,7 +522,7 @@ def main(arguments):
         return
     covered = {}
     for key, members in layouts.items():
-        covered[key] = report_layout(members)
+        covered[key] = report_layout(members, cells)
 
     if eco:
         with open(eco[0], "rb") as handle:
