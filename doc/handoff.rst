@@ -11,16 +11,20 @@ final stages as they stand and adds only the top's timing views and
 abstract. It fails when a file is missing or empty or a check fails.
 Nothing under ``build/`` is committed.
 
-Release 1.1 hands off the top as the ECO left it (``doc/eco.rst``): its
-``simd_array`` files come from ``build/simd_array_eco`` and that top's own
-sign-off run, ``build/signoff/simd_array_eco``. The ``lane_pair`` files are
-release 1.0.3's, since the ECO does not touch the partition, and the top's
-GDS holds that same partition GDS. An integrator of release 1.0.3 changes
-nothing at the pins: the ECO's sign-off keeps ports, pin shapes, pin order
-and outline exactly, and the top's abstract is compared with release
-1.0.3's below. The netlist, timing views, SPEF and GDS are new files, and
-the scan chains that took new flops are longer (see
-``doc/integration.rst``).
+Since release 1.2.1 each grade hands off its top after the metal-only
+ECO (``runs/2026-12-22-release-1.2.1.rst``), which routed two nets of each
+top again where their M3 stood too close to a partition's grid vias past
+its outline. For the 900 MHz grade that is release 1.1's ECO top
+(``doc/eco.rst``) so mended: its ``simd_array`` files come from
+``build/simd_array_metal`` and that top's own sign-off run,
+``build/signoff/simd_array_metal``. The ``lane_pair`` files are release
+1.0.3's, since neither ECO touches the partition, and the top's GDS holds
+that same partition GDS. An integrator of release 1.1 changes nothing but
+the top's GDS, DEF, SPEF and timing views: the metal-only ECO's sign-off
+holds the netlist, cells, clock tree, pins and outline of release 1.1's top
+exactly, and its wires on every layer but M2 to M7 and V2 to V6. An
+integrator of release 1.0.3 also takes the new netlist and the longer scan
+chains of release 1.1 (see ``doc/integration.rst``).
 
 Run it with the ``THREADS`` that ``make signoff`` used. The layout's stage
 keys hold the thread count, so another count would make the stages again,
@@ -247,17 +251,17 @@ The 1 GHz grade
 ---------------
 
 ``make GRADE=1ghz handoff`` collects the 1 GHz grade in
-``build/handoff/1ghz/``, beside release 1.1's in ``build/handoff/``. It
-writes the same 18 files in the same two folders (``lane_pair/`` and
+``build/handoff/1ghz/``, beside the 900 MHz grade's in ``build/handoff/``.
+It writes the same 18 files in the same two folders (``lane_pair/`` and
 ``simd_array/``) and runs the same checks. Every file comes from the
-grade's own partition and top and from their sign-off runs, as the table
-shows beside release 1.1.
+grade's own partition and mended top and from their sign-off runs, as the
+table shows beside the 900 MHz grade.
 
 .. list-table::
    :header-rows: 1
 
    * - files
-     - release 1.1 (``build/handoff/``)
+     - 900 MHz grade (``build/handoff/``)
      - 1 GHz grade (``build/handoff/1ghz/``)
    * - ``lane_pair`` layout, netlist, views and abstract
      - ``build/lane_pair``
@@ -266,14 +270,14 @@ shows beside release 1.1.
      - ``build/signoff/lane_pair``
      - ``build/signoff/lane_pair_1ghz``
    * - ``simd_array`` layout, netlist, views and abstract
-     - ``build/simd_array_eco``
-     - ``build/1ghz/simd_array``
+     - ``build/simd_array_metal``
+     - ``build/1ghz/simd_array_metal``
    * - ``simd_array`` SPEF and SDC
-     - ``build/signoff/simd_array_eco``
-     - ``build/signoff/simd_array_1ghz``
+     - ``build/signoff/simd_array_metal``
+     - ``build/signoff/simd_array_1ghz_metal``
    * - flat timing reports
-     - ``make eco-flat-timing``
-     - ``make GRADE=1ghz top-flat-timing``
+     - ``make metal-flat-timing``
+     - ``make GRADE=1ghz metal-flat-timing``
 
 The grade's top views are written from its final top with the grade's
 partition views of the same corner, and its GDS holds the grade's partition

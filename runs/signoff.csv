@@ -77,6 +77,26 @@ simd_array-eco,setup_slack_ns,0.053596
 simd_array-eco,synth_cells,16187
 simd_array-eco,timed_endpoints,28326
 simd_array-eco,wire_length_um,627623
+simd_array-metal,bench_beats_per_cycle,1
+simd_array-metal,bench_cycles,23466
+simd_array-metal,bench_fma_per_cycle,16
+simd_array-metal,bench_handover_cycles,1
+simd_array-metal,bench_op_to_result_cycles,15
+simd_array-metal,bench_workload_from_ns,1838.7
+simd_array-metal,bench_workload_to_ns,21041.2
+simd_array-metal,cell_area_um2,4275.57
+simd_array-metal,core_area_um2,128113
+simd_array-metal,die_area_um2,128113
+simd_array-metal,excepted_endpoints,576
+simd_array-metal,exceptions,8
+simd_array-metal,hold_slack_ns,0.008425
+simd_array-metal,max_delays_ns,1.111
+simd_array-metal,period_ns,1.111
+simd_array-metal,power_mw,258.985
+simd_array-metal,setup_slack_ns,0.054795
+simd_array-metal,synth_cells,16187
+simd_array-metal,timed_endpoints,28326
+simd_array-metal,wire_length_um,627638
 simd_array_1ghz,bench_beats_per_cycle,1
 simd_array_1ghz,bench_cycles,23506
 simd_array_1ghz,bench_fma_per_cycle,16
@@ -97,3 +117,23 @@ simd_array_1ghz,setup_slack_ns,0.005428
 simd_array_1ghz,synth_cells,16094
 simd_array_1ghz,timed_endpoints,28326
 simd_array_1ghz,wire_length_um,636175
+simd_array_1ghz_metal,bench_beats_per_cycle,1
+simd_array_1ghz_metal,bench_cycles,23506
+simd_array_1ghz_metal,bench_fma_per_cycle,16
+simd_array_1ghz_metal,bench_handover_cycles,1
+simd_array_1ghz_metal,bench_op_to_result_cycles,15
+simd_array_1ghz_metal,bench_workload_from_ns,1687
+simd_array_1ghz_metal,bench_workload_to_ns,18971
+simd_array_1ghz_metal,cell_area_um2,4366.75
+simd_array_1ghz_metal,core_area_um2,128113
+simd_array_1ghz_metal,die_area_um2,128113
+simd_array_1ghz_metal,excepted_endpoints,576
+simd_array_1ghz_metal,exceptions,8
+simd_array_1ghz_metal,hold_slack_ns,0.010046
+simd_array_1ghz_metal,max_delays_ns,1
+simd_array_1ghz_metal,period_ns,1
+simd_array_1ghz_metal,power_mw,285.954
+simd_array_1ghz_metal,setup_slack_ns,0.005428
+simd_array_1ghz_metal,synth_cells,16094
+simd_array_1ghz_metal,timed_endpoints,28326
+simd_array_1ghz_metal,wire_length_um,636196
