@@ -289,8 +289,9 @@ are those of release 1.1, which the grade's sign-off holds with its
 The grade's layout stages have their own keys in ``build/1ghz/``, and
 ``THREADS`` must again be the count that built them.
 
-After release 1.2's sign-off run, ``make handoff`` and ``make GRADE=1ghz
-handoff`` each passed every step on the clean-checkout build of
-``da9ee43`` (86 s and 88 s): 18 files, both abstracts, and the top's
-Liberty views within 0.54 ps and 0.50 ps of flat timing on 84 slacks
-(``runs/2026-12-22-release-1.2.rst``).
+After release 1.2.1's sign-off run, ``make handoff`` and ``make GRADE=1ghz
+handoff`` each passed every step on the clean-clone build of ``b1db0fd``
+(204 s and 408 s): 18 files, both abstracts, and the top's Liberty views
+within 0.54 ps and 0.50 ps of flat timing on 84 slacks. Each top's GDS in
+the hand-off is the mended top's (``6fb26aae6930`` and ``2822358e6c08``,
+sha256; ``runs/2026-12-22-release-1.2.1.rst``).

@@ -367,5 +367,16 @@ above.
      - 241 windows and 24 empty, among them the marker's window (15,13); 0 markers (4,238 s)
    * - 900 MHz mended top
      - ``simd_array_metal_release_s17``, ``--release --seed 17``
-     - not finished when this was written
-     - 
+     - PASS, 31 passed
+     - 242 windows and 23 empty, among them six of the ECO's windows; 0 markers (3,774 s)
+
+``make handoff`` and ``make GRADE=1ghz handoff`` then ran in the same clone
+(204 s and 408 s) and passed every step; the hand-off GDS of each top is
+the mended top's (``6fb26aae6930`` and ``2822358e6c08``).
+
+The run had a 16 GB swap file on the machine, added at 16:47 UTC while the
+two grades' top sign-offs ran beside three partition draws and CI; at most
+4 GB of it was in use. Besides ``make signoff``, the same clone ran the
+partitions' ``--release`` runs and draws, the mended tops' ``--release``
+runs and draws, and the hand-off, each with its own ``--out``; none of them
+writes a file that ``make signoff`` reads.

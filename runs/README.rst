@@ -633,10 +633,73 @@ partitions' or the taps'.
      - 3,652
    * - ``2026-12-22-release-1.2`` (``da9ee43``, clean checkout, both grades)
      - ``simd_array`` 1 GHz
-     - signed off (run again once release 1.1's top was built)
+     - sign-off passed (run again once release 1.1's top was built); not signed off, since the later draws' marker stands in it
      - +5.4 (sign-off)
      - 0
      - +10.0 (sign-off)
      - not recorded
      - 0 in the release draw; 1 (M3.S.6) in the draws of seeds 1 and 2
+     - 4,367
+   * - ``2026-12-22-release-1.2.1`` (``b1db0fd``, clean clone, both grades)
+     - ``lane_pair``
+     - signed off, release run passed
+     - +64.2 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0 in the default draw and seeds 121, 135, 160
+     - 3,648
+   * - ``2026-12-22-release-1.2.1`` (``b1db0fd``, clean clone, both grades)
+     - ``simd_array`` (release 1.0.3's top)
+     - sign-off passed
+     - +53.0 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - not recorded
+     - 0 in the default draw
+     - 4,232
+   * - ``2026-12-22-release-1.2.1`` (``b1db0fd``, clean clone, both grades)
+     - ``simd_array`` (release 1.1's ECO top)
+     - sign-off passed
+     - +53.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - not recorded
+     - 0 in the default draw
+     - 4,276
+   * - ``2026-12-22-release-1.2.1`` (``b1db0fd``, clean clone, both grades), metal-only ECO
+     - ``simd_array`` 900 MHz mended
+     - signed off, release run with ``--seed 17`` passed
+     - +54.8 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - not recorded
+     - router 10 before, 0 after; 0 in the draws
+     - 4,276
+   * - ``2026-12-22-release-1.2.1`` (``b1db0fd``, clean clone, both grades)
+     - ``lane_pair`` 1 GHz
+     - signed off, release run passed
+     - +41.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0 in the default draw and seeds 116, 111, 121, 115
+     - 3,652
+   * - ``2026-12-22-release-1.2.1`` (``b1db0fd``, clean clone, both grades)
+     - ``simd_array`` 1 GHz (release 1.2's top)
+     - sign-off passed; not signed off (M3.S.6 marker of the later draws)
+     - +5.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - not recorded
+     - 0 in the default draw
+     - 4,367
+   * - ``2026-12-22-release-1.2.1`` (``b1db0fd``, clean clone, both grades), metal-only ECO
+     - ``simd_array`` 1 GHz mended
+     - signed off, release run with ``--seed 1`` passed
+     - +5.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - not recorded
+     - router 13 before, 0 after; 0 in the draws (the marker's window among them)
      - 4,367
