@@ -380,3 +380,68 @@ two grades' top sign-offs ran beside three partition draws and CI; at most
 partitions' ``--release`` runs and draws, the mended tops' ``--release``
 runs and draws, and the hand-off, each with its own ``--out``; none of them
 writes a file that ``make signoff`` reads.
+
+Draws of this release
+---------------------
+
+Every finished draw is saved in ``runs/drc_windows/`` (one list a layout)
+and tabled in ``runs/drc_windows/draws.rst`` (``make drc-draws-table``).
+``scripts/drc_windows.py --cells`` sorts the windows that no draw reached
+by the logic cells that the level's DEF places in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - release 1.2's record
+     - draws now
+     - windows drawn
+     - undrawn, with logic cells
+   * - 900 MHz partition
+     - 77 of 96 drawn
+     - 18 (seeds 121, 135 and 160 added here, found by screening)
+     - 88 of 96
+     - 8: 0,8 0,11 4,11 5,11 7,1 7,9 7,10 7,11; only 5,11 holds logic cells (2 of 23,679)
+   * - 1 GHz partition
+     - 79 of 96 drawn
+     - 23 (seeds 116, 111, 121 and 115 added here)
+     - 90 of 96
+     - 6: 0,8 0,11 5,11 7,1 7,9 7,10; only 5,11 holds a logic cell (1 of 23,711)
+   * - release 1.1's ECO top
+     - 548 of 1,039 drawn
+     - 6
+     - 607 of 1,039
+     - 432, 11 with logic cells (80 of 26,928)
+   * - release 1.2's 1 GHz top
+     - 444 of 1,039 drawn
+     - 5
+     - 572 of 1,039
+     - 467, 18 with logic cells (115 of 27,594)
+
+Windows with few logic cells are drawn rarely or never, so the partitions'
+last windows were not reached by any of 60 screened seeds, and each top
+draw of 25 to 90 minutes adds fewer new windows than the one before. The
+undrawn windows are listed in ``signoff/pending``, one key a layout. The
+draws of the tops in this release were spent on the mended tops' ECO
+windows.
+
+The windows that each ECO touched (``drc_windows.py --eco``, from the
+mended DEF and the stage's list of rerouted nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mended top
+     - windows touched
+     - draws on the mended top
+     - touched windows drawn
+   * - 1 GHz
+     - 14
+     - default (release run), seed 1 (``--release``), seeds 8 and 5
+     - all 14, the marker's (15,13) by seed 1; 0 markers in the four draws (233, 241, 231 and 234 windows; 3,683, 4,238, 5,484 and 4,943 s)
+   * - 900 MHz
+     - 13
+     - default (release run), seed 17 (``--release``)
+     - 11 of 13, 0 markers in the two draws; 48,12 and 48,13 not drawn (the draws of seeds 16 and 1, which screening found to reach them, had not ended when this was written)
+
+No draw of a mended top found a marker.
