@@ -441,7 +441,7 @@ mended DEF and the stage's list of rerouted nets):
      - all 14, the marker's (15,13) by seed 1; 0 markers in the four draws (233, 241, 231 and 234 windows; 3,683, 4,238, 5,484 and 4,943 s)
    * - 900 MHz
      - 13
-     - default (release run), seed 17 (``--release``)
-     - 11 of 13, 0 markers in the two draws; 48,12 and 48,13 not drawn (the draws of seeds 16 and 1, which screening found to reach them, had not ended when this was written)
+     - default (release run), seed 17 (``--release``), seeds 1 and 16
+     - all 13, 48,13 by seed 1 and 48,12 by seed 16; 0 markers in the four draws (3,569, 3,774, 3,163 and 3,136 s)
 
 No draw of a mended top found a marker.
