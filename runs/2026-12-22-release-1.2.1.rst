@@ -289,7 +289,7 @@ Results of the release run (run folders under the clone's
    * - 900 MHz partition
      - ``lane_pair``
      - PASS, 28 passed (``lock`` judged)
-     - +64.2 / +9.7
+     - +64.3 / +9.7
      - 
      - passed (with the tops' checks)
    * - release 1.0.3's top
@@ -445,3 +445,31 @@ mended DEF and the stage's list of rerouted nets):
      - all 13, 48,13 by seed 1 and 48,12 by seed 16; 0 markers in the four draws (3,569, 3,774, 3,163 and 3,136 s)
 
 No draw of a mended top found a marker.
+
+Sign-off excerpt
+----------------
+
+The verdict lines and the summary of the release run's log (``signoff_run.log``
+beside the clone), as printed:
+
+::
+
+    signoff: layouts of both grades in 2315 s
+    SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS simd_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS simd_array-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS simd_array-metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS lane_pair_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS simd_array_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS simd_array_1ghz_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    signoff: both grades in 20174 s
+    exit 0 in 20175 s
+
+The mended tops' release runs:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4238 s
+    SIGNOFF PASS simd_array_1ghz_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  drc          3 of 3 items passed, 3774 s
+    SIGNOFF PASS simd_array-metal: 31 passed; not applicable: antenna, rebuilt, faults

@@ -643,7 +643,7 @@ partitions' or the taps'.
    * - ``2026-12-22-release-1.2.1`` (``b1db0fd``, clean clone, both grades)
      - ``lane_pair``
      - signed off, release run passed
-     - +64.2 (sign-off)
+     - +64.3 (sign-off)
      - 0
      - +9.7 (sign-off)
      - 0
