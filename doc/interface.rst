@@ -22,7 +22,7 @@ Clocks and resets
      - core clock, 900 MHz (1.111 ns). Every port below runs on it except ``ahb_*``.
    * - ``hclk``
      - in
-     - fabric clock, 450 MHz (2.222 ns), asynchronous to ``clk``. Clocks the AHB-Lite slave and its registers only.
+     - fabric clock, 450 MHz (2.222 ns), asynchronous to ``clk``. It may also run slower, at any phase to ``clk``. Clocks the AHB-Lite slave and its registers only.
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous input. It must be held low for at least 8 ``clk`` cycles.
@@ -85,8 +85,8 @@ Op link
 An operation is transferred in a cycle in which ``op_valid`` and
 ``op_ready`` are both high. ``op_valid`` may be raised without waiting for
 ``op_ready``; ``op_data`` and ``op_scalar`` need be stable only in the
-transfer cycle. The queue holds 8 operations. Operations execute in the
-order received.
+transfer cycle. The queue holds 8 operations, the one waiting at its head
+included. Operations execute in the order received.
 
 Result port
 -----------
@@ -192,15 +192,15 @@ Operation encoding
      - a
    * - 0x08
      - FEQ
-     - 1 if ``a == b`` (FP), else 0
+     - the integer 1 if ``a == b`` (FP), else 0
      - a, b
    * - 0x09
      - FLT
-     - 1 if ``a < b`` (FP), else 0
+     - the integer 1 if ``a < b`` (FP), else 0
      - a, b
    * - 0x0A
      - FLE
-     - 1 if ``a <= b`` (FP), else 0
+     - the integer 1 if ``a <= b`` (FP), else 0
      - a, b
    * - 0x0B
      - FMIN
@@ -296,7 +296,7 @@ Operation encoding
      - none
 
 Any other opcode behaves as NOP. "a" in the last column counts as a
-register read only where ``asel`` is 0.
+register read only where ``asel`` is 0 or 5 to 7.
 
 Arithmetic
 ~~~~~~~~~~
@@ -367,11 +367,12 @@ Issue and hazards
 ~~~~~~~~~~~~~~~~~
 
 The head of the queue issues ``repeat + 1`` times, one instance a cycle
-unless held. An operation is held while a source register is still to be
-written by an operation issued before it, so a dependent operation issues
-6 cycles after its producer. No lane ever stalls. The neighbor register is
-read and written in the memory stage, so shifts and reads of the neighbor
-register need no wait.
+unless held. An operation issues at the earliest 2 cycles after its
+handshake on the op link. An operation is held while a source register is
+still to be written by an operation issued before it, so a dependent
+operation issues 6 cycles after its producer. No lane ever stalls. The
+neighbor register is read and written in the memory stage, so shifts and
+reads of the neighbor register need no wait.
 
 I/O channel (AXI4 master)
 -------------------------
@@ -418,7 +419,9 @@ holds ``axi_rready`` low until it may write the bank; otherwise
 only once it may read the bank.
 
 Up to 16 read bursts and 128 read beats may be outstanding. The next
-transfer's first address follows the current one's last.
+transfer's first address follows the current one's last on the same
+channel, and on the other channel it may come before that address's
+handshake.
 
 Memory order between transfers is free: AXI orders no read against a
 write, so a gather that follows a scatter to the same address can return
@@ -466,7 +469,7 @@ AHB-Lite slave
      - write
    * - ``ahb_hsize[2:0]``
      - in
-     - must be 2 (word); any other size gets an ERROR response
+     - must be 2 (word); any other size gets an ERROR response, and a write of another size changes nothing
    * - ``ahb_hwdata[31:0]``
      - in
      - write data
@@ -524,7 +527,7 @@ Registers
 
 The slave decodes ``ahb_haddr[7:2]``. Unlisted offsets, and a read of
 DOORBELL, read as 0 and ignore writes. A write to WAIT_COUNT is answered OKAY
-at once and changes nothing. A transfer with ``ahb_hsize`` other
+and changes nothing. A transfer with ``ahb_hsize`` other
 than 2 gets ERROR at every offset. The descriptor registers reset to 0, and
 their unlisted bits read as 0.
 
@@ -574,7 +577,8 @@ their unlisted bits read as 0.
      - ``op_idle``
      - the issue queue is empty and no operation is in flight
 
-Bits 31:14 of STATUS read as 0.
+Bits 31:14 of STATUS read as 0. A core reset or ``axi_aresetn`` clears the
+sticky bits.
 
 Doorbell, status and the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,7 +586,9 @@ Doorbell, status and the crossing
 A doorbell write, a STATUS read, a STATUS write and a WAIT_COUNT read are
 not posted: each
 crosses to ``clk`` as one command through a request/acknowledge handshake,
-and ``ahb_hreadyout`` stays low until the answer returns. The command is
+and ``ahb_hreadyout`` stays low until the answer returns, for at most 8
+wait states when no reset is under way (fewer with a slower ``hclk``).
+Every other access completes with no wait state. The command is
 sent from holding registers that have no reset and are loaded only while
 both halves of the handshake are idle.
 
@@ -611,8 +617,11 @@ released bank, or a RELEASE whose bank the I/O channel still owns), whether
 or not a register hazard also held it. The count lets software measure the
 compute lost to bank handover over a whole kernel, which STATUS can only
 sample. It increases by one at the end of each such cycle and wraps from
-2^32 - 1 to 0. A core reset (``rst_n``, for the whole stretch including the
-drain) and ``axi_aresetn`` clear it and hold it at 0. A fabric reset alone
+2^32 - 1 to 0. One operation that waits adds one for each cycle by which it
+issues later than it could have with its bank owned, and one more for each
+waiting cycle in which a register hazard also held it. A core reset
+(``rst_n``, for the whole stretch including the drain) and ``axi_aresetn``
+clear it and hold it at 0. A fabric reset alone
 leaves it counting.
 
 A WAIT_COUNT read crosses to the core as a STATUS read does. The core takes
@@ -654,10 +663,12 @@ not complete, not that it never started.
 Resets of one domain alone
 --------------------------
 
-Core reset (``rst_n`` low, ``hresetn`` high): the lanes, issue unit and I/O
-channel are cleared after the AXI drain, and ``op_ready`` stays low until
-the core is out of reset. The AHB registers keep their values (WAIT_COUNT, which
-is the core's, is cleared). STATUS
+Core reset (``rst_n`` low, ``hresetn`` high): the lanes and the issue unit
+are held in reset from the moment ``rst_n`` has passed its synchronizer, so
+operations in flight give no result. The I/O channel is cleared after the
+AXI drain, and ``op_ready`` stays low until the core is out of reset. The
+AHB registers keep their values (WAIT_COUNT and the STATUS sticky bits,
+which are the core's, are cleared). STATUS
 shows ``core_reset`` for the whole stretch, and doorbells are answered
 ERROR.
 
