@@ -165,10 +165,14 @@ transfer's first address follows the current one's last, on either bank,
 and its data waits for the bank. That keeps one beat a cycle across a bank
 change whenever the controller releases the bank in time.
 
-Rows of 8 beats or more run at one beat a cycle up to a NoC round trip of
-128 cycles, because 128 beats may be outstanding. A shorter row of ``L``
-beats has one burst per row, so it runs at ``16 L / T`` beats a cycle for
-a round trip of ``T`` cycles (0.64 for ``L`` = 4 and ``T`` = 100).
+A burst's round trip ``T`` runs from its address handshake to its last R
+beat. Rows of 8 beats or more run at about one beat a cycle up to
+``T`` = 128 cycles, because 128 beats may be outstanding. A shorter row of
+``L`` beats has one burst per row, so it runs at about ``16 L / T`` beats a
+cycle (0.64 for ``L`` = 4 and ``T`` = 100). A scatter is held the same way
+by 16 write bursts without a B response, with ``T`` counted to the B
+response. An address goes out at most every second cycle on each channel,
+so rows of one beat run at half a beat a cycle at most.
 
 Control and crossing
 ~~~~~~~~~~~~~~~~~~~~
@@ -181,6 +185,15 @@ a 32-bit word, returns the same way, so related status bits (busy and
 error) always arrive together, and all 32 bits of a count come from one
 ``clk`` cycle. The count itself is a register of the core behind a clock
 gate that opens only in a waiting cycle or in reset.
+
+The request toggles at the end of the command's first data-phase cycle.
+The acknowledge toggles on the 4th or 5th ``clk`` edge after it (2 or 3 in
+the synchronizer, one to capture the command and one to execute it), and
+``ahb_hreadyout`` rises on the 4th or 5th ``hclk`` edge after the
+acknowledge (2 or 3 in the synchronizer, one to take the answer and one for
+the response register). With no reset under way a crossed command
+therefore takes at most ``6 + floor(5 Tclk / Thclk)`` wait states, where
+``Tclk`` and ``Thclk`` are the two clock periods.
 
 Reduction tree
 ~~~~~~~~~~~~~~
