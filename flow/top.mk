@@ -66,25 +66,39 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.key
 	  $(call layout,flow/simd_array/cts.tcl,$(TOP)/4_cts.log))
 	@grep '^figure' $(TOP)/4_cts.log
 
+# partition grid shapes past the outline, which the routing stages block
+EDGE_SHAPES := $(LP)/edge_shapes.tcl
+EDGE_FLOW := $(EDGE_SHAPES) flow/simd_array/edge_obstructions.tcl
+
+.PHONY: edge-shapes
+edge-shapes: $(EDGE_SHAPES)
+
+$(LP)/edge_shapes.key: $(LP)/6_final.odb flow/lane_pair/edge_shapes.tcl $(FLOW_COMMON) FORCE
+	$(call stage_key,$(TOOL_VERSIONS))
+
+$(EDGE_SHAPES): $(LP)/edge_shapes.key
+	FINAL=$(LP)/6_final.odb OUT=$@ $(call layout,flow/lane_pair/edge_shapes.tcl,$(LP)/edge_shapes.log)
+	@grep '^edge shapes' $(LP)/edge_shapes.log
+
 # global and detailed routing
 $(TOP)/5_route.key: $(TOP)/4_cts.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(TOP_SDC) flow/simd_array/route.tcl \
-                    flow/simd_array/regions.tcl flow/simd_array/report.tcl $(TOP_FLOW) FORCE
+                    flow/simd_array/regions.tcl flow/simd_array/report.tcl $(EDGE_FLOW) $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
 $(TOP)/5_route.odb: private override THREADS := $(ROUTE_THREADS)
 $(TOP)/5_route.odb: $(TOP)/5_route.key
-	$(call timed,route,TREE=$(TOP)/4_cts.odb $(TOP_VIEWS) OUT=$(TOP)/5_route \
+	$(call timed,route,TREE=$(TOP)/4_cts.odb EDGE_SHAPES=$(EDGE_SHAPES) $(TOP_VIEWS) OUT=$(TOP)/5_route \
 	  $(call layout,flow/simd_array/route.tcl,$(TOP)/5_route.log))
 	@grep '^figure' $(TOP)/5_route.log
 
 # slew ECO on the routed database: drivers sized up, their nets routed again
 $(TOP)/5_eco.key: $(TOP)/5_route.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(TOP_SDC) flow/simd_array/eco.tcl \
-                  flow/simd_array/regions.tcl flow/simd_array/report.tcl $(TOP_FLOW) FORCE
+                  flow/simd_array/regions.tcl flow/simd_array/report.tcl $(EDGE_FLOW) $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
 $(TOP)/5_eco.odb: private override THREADS := $(ROUTE_THREADS)
 $(TOP)/5_eco.odb: $(TOP)/5_eco.key
-	$(call timed,eco,ROUTED=$(TOP)/5_route.odb $(TOP_VIEWS) OUT=$(TOP)/5_eco \
+	$(call timed,eco,ROUTED=$(TOP)/5_route.odb EDGE_SHAPES=$(EDGE_SHAPES) $(TOP_VIEWS) OUT=$(TOP)/5_eco \
 	  $(call layout,flow/simd_array/eco.tcl,$(TOP)/5_eco.log))
 	@grep -E '^eco: [0-9]|^figure' $(TOP)/5_eco.log
 
@@ -95,9 +109,9 @@ $(TOP)/5_eco.odb: $(TOP)/5_eco.key
 ECO_TEST_SLEW_PS := 100
 ECO_TEST := build/tests/eco_delay_cell
 eco-delay-cell-test: private override THREADS := $(ROUTE_THREADS)
-eco-delay-cell-test: $(TOP)/5_route.odb
+eco-delay-cell-test: $(TOP)/5_route.odb $(EDGE_SHAPES)
 	@mkdir -p $(ECO_TEST)
-	ECO_SLEW_TARGET=$(ECO_TEST_SLEW_PS) ROUTED=$(TOP)/5_route.odb $(TOP_VIEWS) OUT=$(ECO_TEST)/5_eco \
+	ECO_SLEW_TARGET=$(ECO_TEST_SLEW_PS) ROUTED=$(TOP)/5_route.odb EDGE_SHAPES=$(EDGE_SHAPES) $(TOP_VIEWS) OUT=$(ECO_TEST)/5_eco \
 	  $(call layout,flow/simd_array/eco.tcl,$(ECO_TEST)/5_eco.log) || { echo "FAIL eco delay cells: the stage stopped"; exit 1; }
 	@grep -E '^eco: [0-9]|drives its wire through|^figure router_violations' $(ECO_TEST)/5_eco.log
 	@grep -q 'drives its wire through' $(ECO_TEST)/5_eco.log || \

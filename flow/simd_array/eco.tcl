@@ -8,10 +8,12 @@ source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/simd_array/constraints.tcl
 source flow/simd_array/regions.tcl
+source flow/simd_array/edge_obstructions.tcl
 
 read_db $::env(ROUTED)
 read_top_corners
 read_top_tree_sdc $::env(SDC)
+set edge_obstructions [block_partition_edges]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -175,6 +177,7 @@ detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1 {*}$routing_seed
 router_markers $::env(OUT)_drc.rpt
 check_supplies_connected
 
+unblock_partition_edges $edge_obstructions
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
 

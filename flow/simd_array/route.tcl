@@ -6,10 +6,12 @@ source flow/strict_sdc.tcl
 source flow/checks.tcl
 source flow/simd_array/constraints.tcl
 source flow/simd_array/regions.tcl
+source flow/simd_array/edge_obstructions.tcl
 
 read_db $::env(TREE)
 read_top_corners
 read_top_tree_sdc $::env(SDC)
+set edge_obstructions [block_partition_edges]
 
 # The partitions keep M1 to M5 under their outlines, so over them the buses
 # have M6 and M7 alone; M8 and M9 carry the supply mesh only. The congestion
@@ -85,6 +87,7 @@ router_markers $::env(OUT)_drc.rpt
 
 check_supplies_connected
 
+unblock_partition_edges $edge_obstructions
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
 
