@@ -17,13 +17,12 @@ include tools/tools.mk
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 # Speed grade
 #
-# Release 1.1's 900 MHz grade builds in build/ from constraints/ and the
-# settings under flow/. GRADE=1ghz builds the 1 GHz grade in build/1ghz/ from
+# The 900 MHz grade builds in build/ from constraints/ and the settings under
+# flow/. GRADE=1ghz builds the 1 GHz grade in build/1ghz/ from
 # constraints/1ghz/, with the settings of flow/1ghz/ read after the 900 MHz
-# ones. The grade's top comes from release 1.1's patched copy of the sources
-# (flow/eco.mk).
+# ones. Both grades' tops come from the patched copy of the sources
+# (flow/source.mk).
 GRADE :=
-PATCHED_SRC := build/simd_array_eco/src
 ifeq ($(GRADE),)
 BUILD := build
 SDC_DIR := constraints
@@ -38,14 +37,11 @@ GRADE_SDC := $(SDC_DIR)/period.sdc
 export GRADE_SETTINGS := flow/$(GRADE)
 endif
 
+include flow/source.mk
+
 LANE_PAIR_RTL := $(call json_files,designs/lane_pair.json)
-ifeq ($(GRADE),)
-TOP_RTL := $(call json_files,design.json)
-TOP_SYNTH_INPUTS := $(TOP_RTL)
-else
 TOP_RTL = $(if $(wildcard $(PATCHED_SRC)/design.json),$(call json_files,$(PATCHED_SRC)/design.json))
 TOP_SYNTH_INPUTS := $(PATCHED_SRC)/design.json
-endif
 
 LP := $(BUILD)/lane_pair
 TOP := $(BUILD)/simd_array
@@ -63,7 +59,7 @@ TOP_RUN ?= build/signoff/simd_array$(GRADE_NAME)
 FLOW_COMMON := flow/kit.tcl flow/strict_sdc.tcl flow/checks.tcl flow/asap7.mk tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: all signoff pictures lane_pair synth floorplan place simd_array image check-floorplan check-floorplan-bad \
-        equivalence early signoff-design eco-design unit test-flow tools-present ci clean stage-figures \
+        equivalence early unit test-flow tools-present ci clean stage-figures \
         stage-figures-compare stage-figures-bad FORCE
 
 all: lane_pair
@@ -121,14 +117,14 @@ $(LP)/3_place.def $(LP)/3_place.v: $(LP)/3_place.odb
 # simd_array synthesis, with the partition as a box
 $(TOP)/1_synth.key: $(TOP_SYNTH_INPUTS) $(TOP_SDC) tools/synth.tcl \
                     flow/asap7.mk tools/tools.mk FORCE
-	$(call stage_key,$(TOOL_VERSIONS) $(DONT_USE)$(if $(GRADE), $(shell cat $(TOP_RTL) | sha256sum)))
+	$(call stage_key,$(TOOL_VERSIONS) $(DONT_USE) $(shell cat $(TOP_RTL) | sha256sum))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.key
 	$(call timed,synth,TOP=simd_array OUT=$(TOP)/1_synth SDC=$(TOP_SYNTH_SDC) RTL="$(TOP_RTL)" BLACKBOX=lane_pair \
 	  $(call synthesize,$(TOP)/1_synth.log))
 
 # The grade's design files for sign-off: the partition's bench and the top
-# from release 1.1's patched copy, the core clock at the grade's period
+# from the patched copy, the core clock at the grade's period
 GRADE_DESIGNS := $(BUILD)/designs/lane_pair.json $(BUILD)/designs/simd_array.json
 
 .PHONY: grade-designs
@@ -182,22 +178,13 @@ early: $(LP)/3_place.def $(TOP)/1_synth.v $(if $(GRADE),$(GRADE_DESIGNS))
 	signoff run signoff/simd_array$(GRADE_NAME).toml --early $(TOP)/1_synth.v -D lane_pair_views=$(EARLY_PARTITION_VIEWS) \
 	  --out build/signoff/early_simd_array$(GRADE_NAME)
 
-# Function checks of the sign-off command: bench, coverage and mutants, of
-# the release's top and of the ECO's patched copy
-signoff-design:
-	signoff run signoff/simd_array.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
-
-eco-design: eco-source
-	signoff run signoff/simd_array_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/eco_function
-
-# The project's own unit tests, the reference model's self-test and the latency bench
+# The reference model's self-test; the unit tests and the latency bench run
+# on the patched copy (flow/source.mk)
 UNIT_TESTS := fp issue io ctrl lane
 
-unit:
+unit: source-unit
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
-	@for test in $(UNIT_TESTS); do echo "unit test $$test"; bash tests/unit/$$test/run.sh || exit 1; done
-	bash tb/scripts/latency.sh
 
 # Tests of the flow's own scripts that need no build
 test-flow:
@@ -210,10 +197,8 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# The two function runs are mostly mutants, and go side by side.
 ci: tools-present
-	$(MAKE) -j 2 signoff-design eco-design
-	$(MAKE) eco-unit
+	$(MAKE) source-design
 	$(MAKE) unit
 	$(MAKE) test-flow
 	$(MAKE) lane_pair
@@ -278,7 +263,5 @@ include flow/backend.mk
 include flow/top.mk
 include flow/checks.mk
 
-# The release 1.1 ECO, and the hand-off views and their checks
-include flow/eco.mk
-include flow/metal_eco.mk
+# The hand-off views and their checks
 include flow/handoff.mk

@@ -153,7 +153,7 @@ PORT_TABLES := $(TOP)/port_report
 doc_note = note=$$(python3 scripts/doc_tables.py note $(TOP)/6_final.def $(TOP_SIGNOFF_RUN)/report.json "$(BUILD_COMMIT)") \
   || { echo "$$note"; exit 1; }
 
-.PHONY: doc-tables pin-map bus-report layer-use bus-plan port-report integration-tables eco-integration-tables
+.PHONY: doc-tables pin-map bus-report layer-use bus-plan port-report integration-tables
 doc-tables: pin-map bus-plan integration-tables
 
 # Pin map of the final top by interface
@@ -202,10 +202,6 @@ integration-tables: port-report top-flat-timing scan-shift
 	  $(PARTITION_SIGNOFF_RUN)/report.json signoff/simd_array$(GRADE_NAME).toml $(PORT_TABLES) \
 	  $(TOP)/flat_timing_func.log $(TOP)/flat_timing_shift.log $(CHECKS)/scan/simd_array_chains.log \
 	  $(CHECKS)/scan/shift_simd_array.log
-
-# The same tables from the release 1.1 ECO top (flow/eco.mk)
-eco-integration-tables:
-	$(MAKE) integration-tables $(ECO_CHECKS) TOP_SIGNOFF_RUN=$(ECO_SIGNOFF) BUILD_COMMIT=$(BUILD_COMMIT)
 
 # The table of every saved drc draw (runs/drc_windows/draws.rst), from the
 # saved lists of runs/drc_windows/

@@ -2,14 +2,12 @@
 # own timing views and abstract. Included by the Makefile after flow/top.mk.
 
 LP_SIGNOFF := $(LP_RUN)
-# Each grade hands off its top after the metal-only ECO (flow/metal_eco.mk):
-# the 900 MHz grade release 1.1's ECO top with release 1.0.3's partition,
-# which neither ECO touches, and a speed grade its own top and partition in
-# a folder of its own.
+# Each grade hands off its own top and partition, the 1 GHz grade in a
+# folder of its own.
 HANDOFF := build/handoff$(if $(GRADE),/$(GRADE))
-HANDOFF_TOP := $(METAL)
-TOP_SIGNOFF := $(METAL_SIGNOFF)
-HANDOFF_FLAT_TIMING := metal-flat-timing
+HANDOFF_TOP := $(TOP)
+TOP_SIGNOFF := $(TOP_RUN)
+HANDOFF_FLAT_TIMING := top-flat-timing
 
 .PHONY: handoff handoff-files handoff-abstracts handoff-liberty top-views handoff-abstract-bad handoff-liberty-bad \
         handoff-liberty-writer handoff-side-arcs handoff-slew-coupling
@@ -210,7 +208,7 @@ HANDOFF_LAYOUT := $(LP)/6_final.gds $(LP)/6_final.def $(LP)/6_final.v $(LP)/lane
 handoff:
 	@for file in $(HANDOFF_LAYOUT); do \
 	  test -s $$file || { echo "handoff: no $$file; make signoff builds both levels first"; exit 1; }; done
-	@for key in $(LP)/6_final.key $(METAL_START)/6_final.key; do \
+	@for key in $(LP)/6_final.key $(TOP)/6_final.key; do \
 	  built=$$(tail -n 1 $$key | awk '{print $$NF}'); \
 	  test "$$built" = "$(THREADS)" || { echo "handoff: $$key was built with THREADS=$$built; run make handoff THREADS=$$built"; exit 1; }; done
 	@status=0; \

@@ -1,27 +1,25 @@
 #!/usr/bin/env bash
 # Both speed grades from the checkout to GDS, with the sign-off command and
-# the project's own checks at every level: the 900 MHz grade (partition, top,
-# release 1.1's ECO on the routed top and the metal-only ECO on that) and the
-# 1 GHz grade (partition, top and the metal-only ECO on it), side by side.
-# Each step runs even when an earlier one fails, and the script fails if any
-# did. SIGNOFF_ARGS goes to every sign-off run (--record, after a change that
-# moves the recorded figures).
+# the project's own checks at every level, the 900 MHz and the 1 GHz grade
+# side by side. Each step runs even when an earlier one fails, and the
+# script fails if any did. SIGNOFF_ARGS goes to every sign-off run
+# (--record, after a change that moves the recorded figures).
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build
 
-# The patched copy of the sources, which the ECO and the 1 GHz grade's top
-# both read, is made once before the grades part.
-make eco-source || exit 1
+# The patched copy of the sources, which both grades' tops read, is made
+# once before the grades part.
+make source || exit 1
 
-# Every layout comes first: the 1 GHz top's frozen check reads release 1.1's
-# final top, which the ECO builds. The mended tops follow the released ones.
+# Every layout comes first: the sign-off runs of the two grades then go side
+# by side.
 layouts_900() {
-  make final gds views top-final eco-final metal-final
+  make final gds views top-final
 }
 
 layouts_1ghz() {
-  make GRADE=1ghz final gds views top-final grade-designs metal-final
+  make GRADE=1ghz final gds views top-final grade-designs
 }
 
 grade_900() {
@@ -30,12 +28,6 @@ grade_900() {
   make top-signoff || status=1
   make top-flat-timing || status=1
   make checks || status=1
-  make eco-signoff || status=1
-  make eco-flat-timing || status=1
-  make eco-checks || status=1
-  make metal-signoff || status=1
-  make metal-flat-timing || status=1
-  make metal-checks || status=1
   return $status
 }
 
@@ -45,9 +37,6 @@ grade_1ghz() {
   make GRADE=1ghz top-signoff || status=1
   make GRADE=1ghz top-flat-timing || status=1
   make GRADE=1ghz checks || status=1
-  make GRADE=1ghz metal-signoff || status=1
-  make GRADE=1ghz metal-flat-timing || status=1
-  make GRADE=1ghz metal-checks || status=1
   return $status
 }
 
