@@ -107,10 +107,10 @@ index 57ebed3..fe4aeb4 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/rtl/io_channel.sv b/rtl/io_channel.sv
-index e625c33..69e5224 100644
+index e625c33..9b1b7bf 100644
 --- a/rtl/io_channel.sv
 +++ b/rtl/io_channel.sv
-@@ -1,16 +1,17 @@
+@@ -1,16 +1,18 @@
  // I/O channel: AXI4 master that moves descriptor transfers between the NoC
 -// and the I/O bank. Descriptors wait in a 2-entry queue and keep their slot
 -// until every address, bank access and response of the transfer is done.
@@ -120,10 +120,11 @@ index e625c33..69e5224 100644
 -// the one request bus, gather beats first.
 +// and the I/O bank. Descriptors wait in a 2-entry queue, and an entry is freed
 +// as soon as every address, bank access and response of its transfer is done.
-+// A transfer issues its addresses only while its bank is open to the channel,
-+// so one that waits for a RELEASE never holds R or W data of a later one, and
-+// the queue head is always the transfer whose addresses went out first. Gather
-+// beats and scatter bank reads share the one request bus, gather beats first.
++// A transfer issues its addresses once its bank is open to the channel or a
++// RELEASE of it is on its way in the op stream, and its data then waits for
++// the bank. The queue head is always the transfer whose addresses went out
++// first. Gather beats and scatter bank reads share the one request bus, gather
++// beats first.
  module io_channel (
    input  logic clk,
    input  logic rst,
@@ -134,7 +135,15 @@ index e625c33..69e5224 100644
    output logic drain_done,
    input  logic desc_push,
    input  logic [31:0] desc_base,
-@@ -60,9 +61,14 @@ module io_channel (
+@@ -25,6 +27,7 @@ module io_channel (
+   output logic desc_bad,
+   output logic [1:0] desc_free,
+   input  logic [1:0] bank_grant,
++  input  logic [1:0] release_coming,
+   output logic [1:0] bank_return,
+   output logic io_busy,
+   output logic wait_release,
+@@ -60,9 +63,14 @@ module io_channel (
    input  logic axi_rlast
  );
  
@@ -149,7 +158,7 @@ index e625c33..69e5224 100644
  
    // descriptor check
    logic [21:0] desc_beats;
-@@ -76,7 +82,6 @@ module io_channel (
+@@ -76,7 +84,6 @@ module io_channel (
    logic head;
    logic push_slot;
    logic push;
@@ -157,7 +166,7 @@ index e625c33..69e5224 100644
    logic [1:0] slot_valid;
    logic [1:0] slot_addr_done;
    logic [31:4] slot_base [2];
-@@ -151,9 +156,7 @@ module io_channel (
+@@ -151,9 +158,7 @@ module io_channel (
      assign slot_complete[s] = slot_valid[s] & slot_addr_done[s] & (access_left[s] == 11'd0) & (return_left[s] == 11'd0) & (writes_open[s] == 5'd0);
    end
  
@@ -168,7 +177,29 @@ index e625c33..69e5224 100644
    logic [1:0] gather_pending;
    logic [1:0] scatter_pending;
    logic gather_any;
-@@ -207,7 +210,7 @@ module io_channel (
+@@ -180,11 +185,21 @@ module io_channel (
+   // the grant drops a cycle or more after bank_return.
+   logic [1:0] bank_returned;
+   logic [1:0] bank_open;
++  logic [1:0] bank_ready;
+   logic head_clear;
+   logic [1:0] slot_allowed;
+ 
+   assign bank_open = bank_grant & ~bank_returned;
+ 
++  // Addresses may go out on a ready bank, data only on an open one. With one
++  // AXI ID a started transfer holds every later one on its channel, so it must
++  // never wait for something that needs the channel to move. release_coming
++  // is set only for a RELEASE that issues and reaches M with no progress of
++  // the channel, and start_blocked keeps a transfer from starting behind a
++  // return of its own bank, so the oldest started transfer always gets its
++  // bank in bounded time and no hang can form.
++  assign bank_ready = bank_open | release_coming;
++
+   // The head no longer needs its bank: all accesses issued and, with ret,
+   // all scatter reads back. The request bus reaches a bank in order, so a
+   // younger transfer may follow right behind the head's last access.
+@@ -207,7 +222,7 @@ module io_channel (
    assign gather_last = (access_left[gather_slot] == 11'd1);
    assign gather_allowed = gather_any & slot_allowed[gather_slot];
  
@@ -177,7 +208,7 @@ index e625c33..69e5224 100644
    // channel in the next cycle, before the registered state shows it.
    assign gather_next_allowed = (gather_slot == head) & gather_pending[~head] & bank_open[slot_bank[~head]] & ~(slot_ret[head] & (slot_bank[head] == slot_bank[~head]));
  
-@@ -327,9 +330,20 @@ module io_channel (
+@@ -327,9 +342,20 @@ module io_channel (
    logic read_room;
    logic write_room;
  
@@ -192,16 +223,16 @@ index e625c33..69e5224 100644
 +  // same bank, and an ordered one waits until it is the head itself, so that
 +  // every older transfer has received all its R beats and B responses.
 +  assign start_blocked = (addr_slot != head) & (slot_ordered[addr_slot] | (slot_ret[head] & (slot_bank[head] == slot_bank[addr_slot])));
-+  assign gen_start = ~gen_active & slot_valid[addr_slot] & ~slot_addr_done[addr_slot] & bank_open[slot_bank[addr_slot]] & ~start_blocked;
++  assign gen_start = ~gen_active & slot_valid[addr_slot] & ~slot_addr_done[addr_slot] & bank_ready[slot_bank[addr_slot]] & ~start_blocked;
 +
-+  // A head that has not started and whose bank is closed changes places with
++  // A head that has not started and whose bank is not ready changes places with
 +  // the other entry when that one could start, which it then does in the next
 +  // cycle. Their banks differ, so the order on each bank is kept.
-+  assign head_swap = ~gen_active & slot_valid[~head] & ~slot_addr_done[head] & ~slot_addr_done[~head] & ~slot_ordered[~head] & ~bank_open[slot_bank[head]] & bank_open[slot_bank[~head]];
++  assign head_swap = ~gen_active & slot_valid[~head] & ~slot_addr_done[head] & ~slot_addr_done[~head] & ~slot_ordered[~head] & ~bank_ready[slot_bank[head]] & bank_ready[slot_bank[~head]];
  
    io_burst_gen u_burst_gen (
      .clk(clk),
-@@ -359,19 +373,6 @@ module io_channel (
+@@ -359,19 +385,6 @@ module io_channel (
    assign write_room = ~axi_awvalid & (write_bursts_open != 5'd16);
    assign burst_take = burst_ready & ~drain_req & (burst_write ? write_room : read_room);
  
@@ -221,7 +252,7 @@ index e625c33..69e5224 100644
  
    // AR and AW registers
    // Only the address bits above the beat and the low length bits are stored,
-@@ -382,30 +383,40 @@ module io_channel (
+@@ -382,30 +395,40 @@ module io_channel (
    logic [3:0] aw_len;
  
    always_ff @(posedge clk) begin
@@ -250,11 +281,11 @@ index e625c33..69e5224 100644
    always_ff @(posedge clk) begin
 -    if (reset) begin
 +    if (valid_reset)
-+      axi_awvalid <= 1'b0;
+       axi_awvalid <= 1'b0;
 +    else if (burst_take && burst_write)
 +      axi_awvalid <= 1'b1;
 +    else if (axi_awready)
-       axi_awvalid <= 1'b0;
++      axi_awvalid <= 1'b0;
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -270,7 +301,7 @@ index e625c33..69e5224 100644
      end
    end
  
-@@ -463,27 +474,44 @@ module io_channel (
+@@ -463,27 +486,44 @@ module io_channel (
    // never comes back.
    assign drain_done = (read_beats_open == 8'd0) & (write_bursts_open == 5'd0);
  
@@ -327,7 +358,7 @@ index e625c33..69e5224 100644
    for (genvar s = 0; s < 2; s++) begin : g_progress
      always_ff @(posedge clk) begin
        if (reset) begin
-@@ -510,6 +538,7 @@ module io_channel (
+@@ -510,6 +550,7 @@ module io_channel (
    io_write_channel u_write_channel (
      .clk(clk),
      .rst(reset),
@@ -335,7 +366,7 @@ index e625c33..69e5224 100644
      .scan_en(scan_en),
      .drain(drain_req),
      .read_issue(read_go),
-@@ -527,9 +556,19 @@ module io_channel (
+@@ -527,9 +568,19 @@ module io_channel (
    );
  
    // status
@@ -395,7 +426,7 @@ index dc723cb..ba8e9dd 100644
    end
  
 diff --git a/rtl/issue_unit.sv b/rtl/issue_unit.sv
-index 4ecda83..2a18d55 100644
+index 4ecda83..418019c 100644
 --- a/rtl/issue_unit.sv
 +++ b/rtl/issue_unit.sv
 @@ -8,6 +8,7 @@ module issue_unit
@@ -406,7 +437,113 @@ index 4ecda83..2a18d55 100644
    input  logic scan_en,
    input  logic op_valid,
    output logic op_ready,
-@@ -379,9 +380,11 @@ module issue_unit
+@@ -18,6 +19,7 @@ module issue_unit
+   output logic [31:0] bc_scalar,
+   input  logic [1:0] bank_return,
+   output logic [1:0] bank_grant,
++  output logic [1:0] release_coming,
+   output logic op_idle,
+   output logic wait_bank,
+   output logic stack_overflow,
+@@ -106,6 +108,21 @@ module issue_unit
+     return uses_bank & io_banks[entry[F_BANK]];
+   endfunction
+ 
++  // RELEASE and bank use of one entry, one bit per bank
++  function automatic logic [1:0] release_banks(input logic [ENTRY_BITS-1:0] entry);
++    logic is_release;
++    is_release = (entry[F_OPCODE_LO +: 6] == OP_RELEASE);
++    return {is_release & entry[F_BANK], is_release & ~entry[F_BANK]};
++  endfunction
++
++  function automatic logic [1:0] used_banks(input logic [ENTRY_BITS-1:0] entry);
++    logic [5:0] opcode;
++    logic uses_bank;
++    opcode = entry[F_OPCODE_LO +: 6];
++    uses_bank = (entry[F_ASEL_LO +: 3] == ASEL_MEM) || opcode == OP_STORE || opcode == OP_RELEASE;
++    return {uses_bank & entry[F_BANK], uses_bank & ~entry[F_BANK]};
++  endfunction
++
+   // Next instance of a repeated op: stride added modulo 256, stepped registers
+   // wrap modulo NUM_REGS.
+   function automatic logic [ENTRY_BITS-1:0] next_instance(input logic [ENTRY_BITS-1:0] entry);
+@@ -297,6 +314,75 @@ module issue_unit
+     end
+   end
+ 
++  // RELEASE on its way
++  // A bank is coming to the I/O channel when its RELEASE has issued and not
++  // yet passed M, or when compute owns it and a RELEASE of it is queued with
++  // no op ahead on the other bank. Ops ahead on the same bank, hazards and the
++  // enable stack never hold for long, so that RELEASE issues whatever the I/O
++  // channel does. Any use of the other bank ahead counts, even while compute
++  // owns it, because an op ahead may release it. The queue order is the head,
++  // the storage from read_slot, then the input register. The storage is
++  // scanned twice over, masked to the window of stored entries that starts at
++  // read_slot, which gives that order without a rotator on read_slot.
++  localparam int RING_DEPTH = 2 * STORAGE_DEPTH;
++  localparam int ORDER_DEPTH = RING_DEPTH + 2;
++
++  logic [1:0] slot_release [STORAGE_DEPTH];
++  logic [1:0] slot_uses [STORAGE_DEPTH];
++  logic [RING_DEPTH-1:0] window;
++  logic [ORDER_DEPTH-1:0][1:0] order_release;
++  logic [ORDER_DEPTH-1:0][1:0] order_uses;
++  logic [1:0] release_queued;
++  logic [1:0] release_coming_next;
++
++  for (genvar i = 0; i < STORAGE_DEPTH; i++) begin : g_decode
++    assign slot_release[i] = release_banks(storage[i]);
++    assign slot_uses[i] = used_banks(storage[i]);
++  end
++
++  for (genvar j = 0; j < RING_DEPTH; j++) begin : g_window
++    assign window[j] = (4'(j) >= {1'b0, read_slot}) & (4'(j) < {1'b0, read_slot} + {1'b0, stored});
++  end
++
++  always_comb begin
++    order_release[0] = head_valid ? release_banks(head_entry) : 2'b00;
++    order_uses[0] = head_valid ? used_banks(head_entry) : 2'b00;
++    for (int j = 0; j < RING_DEPTH; j++) begin
++      order_release[j + 1] = window[j] ? slot_release[j % STORAGE_DEPTH] : 2'b00;
++      order_uses[j + 1] = window[j] ? slot_uses[j % STORAGE_DEPTH] : 2'b00;
++    end
++    order_release[ORDER_DEPTH - 1] = in_valid ? release_banks(in_entry) : 2'b00;
++    order_uses[ORDER_DEPTH - 1] = in_valid ? used_banks(in_entry) : 2'b00;
++  end
++
++  // first RELEASE ahead of any use of the other bank, as a tree of pairs
++  always_comb begin
++    for (int b = 0; b < 2; b++) begin
++      logic [ORDER_DEPTH-1:0] found;
++      logic [ORDER_DEPTH-1:0] blocked;
++      for (int p = 0; p < ORDER_DEPTH; p++) begin
++        found[p] = order_release[p][b];
++        blocked[p] = order_uses[p][1 - b];
++      end
++      for (int width = 1; width < ORDER_DEPTH; width = width * 2) begin
++        for (int p = 0; p + width < ORDER_DEPTH; p = p + 2 * width) begin
++          found[p] = found[p] | (~blocked[p] & found[p + width]);
++          blocked[p] = blocked[p] | blocked[p + width];
++        end
++      end
++      release_queued[b] = found[0];
++    end
++  end
++
++  assign release_coming_next = (bank_io & ~bank_grant) | (~bank_io & release_queued);
++
++  always_ff @(posedge clk) begin
++    if (rst)
++      release_coming <= 2'b00;
++    else
++      release_coming <= release_coming_next;
++  end
++
+   // queue movement
+   logic push;
+   logic pop;
+@@ -379,9 +465,11 @@ module issue_unit
      assign storage[i] = entry;
    end
  
@@ -455,7 +592,7 @@ index cfd236b..3daff71 100644
  
    // The partitions get their own copy of the core reset register, so that
 diff --git a/rtl/simd_array.sv b/rtl/simd_array.sv
-index 4694802..1aa3bb4 100644
+index 4694802..501d4e9 100644
 --- a/rtl/simd_array.sv
 +++ b/rtl/simd_array.sv
 @@ -69,11 +69,13 @@ module simd_array
@@ -483,7 +620,15 @@ index 4694802..1aa3bb4 100644
      .core_rst(core_rst),
      .part_rst(part_rst),
      .core_rst_flag(core_rst_flag),
-@@ -225,6 +229,7 @@ module simd_array
+@@ -217,6 +221,7 @@ module simd_array
+   logic [31:0] bc_scalar;
+   logic [1:0] bank_return;
+   logic [1:0] bank_grant;
++  logic [1:0] release_coming;
+   logic op_idle;
+   logic wait_bank;
+   logic stack_overflow;
+@@ -225,6 +230,7 @@ module simd_array
    issue_unit u_issue (
      .clk(clk),
      .rst(core_rst),
@@ -491,7 +636,15 @@ index 4694802..1aa3bb4 100644
      .scan_en(scan_en),
      .op_valid(op_valid),
      .op_ready(op_ready),
-@@ -289,6 +294,7 @@ module simd_array
+@@ -235,6 +241,7 @@ module simd_array
+     .bc_scalar(bc_scalar),
+     .bank_return(bank_return),
+     .bank_grant(bank_grant),
++    .release_coming(release_coming),
+     .op_idle(op_idle),
+     .wait_bank(wait_bank),
+     .stack_overflow(stack_overflow),
+@@ -289,6 +296,7 @@ module simd_array
      .scan_en(scan_en),
      .drain_req(drain_req),
      .cold(cold),
@@ -499,3 +652,11 @@ index 4694802..1aa3bb4 100644
      .drain_done(drain_done),
      .desc_push(desc_push),
      .desc_base(cmd_base),
+@@ -303,6 +311,7 @@ module simd_array
+     .desc_bad(desc_bad),
+     .desc_free(desc_free),
+     .bank_grant(bank_grant),
++    .release_coming(release_coming),
+     .bank_return(bank_return),
+     .io_busy(io_busy),
+     .wait_release(wait_release),
