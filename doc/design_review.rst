@@ -40,12 +40,12 @@ First review
    * - DR-04
      - A swap that waits for the I/O channel to go idle and then a NoC round trip leaves about 36 idle cycles per 1,024 beats (0.97 beats and 15.5 FMAs a cycle).
      - serious
-     - The next transfer issues its addresses before its bank is released, and its R beats wait on ``axi_rready``. The remaining handover cost is stated in the specification.
+     - The next transfer issues its addresses before its bank is granted, once a RELEASE of that bank is certain to issue (issued, or queued with no op on the other bank ahead of it, DR-43), and its R beats wait on ``axi_rready``. The remaining handover cost is stated in the specification.
      - bench ``workload``: ``fma_per_cycle``, ``beats_per_cycle`` and ``handover_cycles``
    * - DR-05
      - Doorbells D1, D2, a swap, D3: the swap overtakes D2 or deadlocks with it.
      - serious
-     - There is no swap entity. Transfers run in AHB write order, each waiting at the queue head for its bank, and ops on a released bank wait for its return. STATUS shows what waits.
+     - There is no swap entity. Transfers on one bank start in AHB write order, a transfer whose RELEASE is not yet certain lets a later one on the other bank start first (DR-41), and ops on a released bank wait for its return. STATUS shows what waits.
      - bench ``banks`` (two queued transfers on alternating banks, a late RELEASE)
    * - DR-06
      - A core reset with eight read bursts outstanding leaves 115 beats owed on ID 0, and the next gather takes them as its own. A reset inside a write burst leaves W and AW misaligned.

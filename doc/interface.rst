@@ -31,7 +31,7 @@ Clocks and resets
      - fabric reset, active low. Asserted and released synchronously to ``hclk``, as AHB-Lite requires.
    * - ``axi_aresetn``
      - in
-     - AXI interface reset, active low, synchronous to ``clk``. Asserted at power-up and whenever the NoC router is reset. It clears the AXI master at once, with no drain, and holds the core in reset.
+     - AXI interface reset, active low, synchronous to ``clk``. Asserted at power-up and whenever the NoC router is reset. ARVALID, AWVALID and WVALID are low after the first ``clk`` edge that samples it low, and the rest of the AXI master is cleared at the next edge, with no drain. It holds the core in reset.
 
 All flip-flops use synchronous reset. ``rst_n`` passes a two-flop
 synchronizer and one register stage in the top and one at each partition
@@ -74,7 +74,7 @@ Op link
      - an operation is offered
    * - ``op_ready``
      - out
-     - registered: the issue queue can take one more operation. Low while the core is in reset.
+     - registered: the issue queue can take one more operation. Low in every cycle in which the issue unit is in reset.
    * - ``op_data[63:0]``
      - in
      - the operation, encoded as below
@@ -410,24 +410,37 @@ even lane's row and its bits 127:64 the odd lane's. A gather (``dir`` = 0)
 reads the NoC and writes the bank; a scatter (``dir`` = 1) reads the bank
 and writes the NoC.
 
-Transfers start in AHB write order, one at a time at the head of the
-queue. A transfer's addresses may be issued before its bank is released.
-Its data moves only when the bank is owned by the I/O channel and every
-earlier transfer has finished its own accesses to that bank. A gather then
-holds ``axi_rready`` low until it may write the bank; otherwise
-``axi_rready`` is high while a gather is active. A scatter sends W data
-only once it may read the bank.
+Transfers start (issue their first address) one at a time, and never
+behind an earlier unfinished transfer on the same bank with the ``ret``
+flag. A transfer starts when its bank is owned by the I/O channel, or when
+a RELEASE of its bank has issued or waits in the issue queue with no op
+ahead of it that uses the other bank (a memory op, STORE or RELEASE). Such
+a RELEASE issues whatever the I/O channel does, so a started transfer
+waits for its bank only for a bounded time. Transfers on one bank start in
+AHB write order. A transfer on the other bank may start ahead of an
+earlier one whose RELEASE is not yet on its way, unless it has the
+``ordered`` flag. For example, a gather into bank 0 that waits for a
+RELEASE 0 queued behind an op on bank 1 lets a later gather into the
+released bank 1 run to completion.
 
-Up to 16 read bursts and 128 read beats may be outstanding. The next
-transfer's first address follows the current one's last on the same
-channel, and on the other channel it may come before that address's
-handshake.
+A started transfer's data moves once its bank is owned by the I/O channel
+and every earlier transfer has finished its own accesses to that bank. A gather holds ``axi_rready`` low until it
+may write the bank; otherwise ``axi_rready`` is high while a gather is
+active. A scatter sends W data only once it may read the bank.
+
+Up to 16 read bursts and 128 read beats may be outstanding. A transfer
+that may start by then issues its first address right after the current
+one's last on the same channel, and on the other channel it may come
+before that address's handshake.
 
 Memory order between transfers is free: AXI orders no read against a
 write, so a gather that follows a scatter to the same address can return
-the old data. A descriptor with the ``ordered`` flag issues its first
-address only after every earlier transfer has received all its R beats and
-B responses.
+the old data, and two scatters on different banks can reach the NoC in
+either order. A descriptor with the ``ordered`` flag issues its first
+address only after every earlier transfer, and every later one that
+started ahead of it, has received all its R beats and B responses. The
+RELEASE that an earlier transfer waits for must therefore not depend on an
+ordered transfer behind it.
 
 When a transfer with the ``ret`` flag has finished its last bank access,
 its bank returns to compute.
@@ -444,7 +457,8 @@ address, holds a raised VALID until its handshake, finishes every accepted
 write burst with ``axi_wstrb`` = 0 beats, and accepts and drops R beats and
 B responses until nothing is outstanding. Only then is the core reset
 released, so the core reset is stretched by the drain. ``axi_aresetn``
-clears the master at once and does not drain.
+clears the master without a drain, its VALIDs at the first edge that
+samples it.
 
 AHB-Lite slave
 --------------
@@ -554,7 +568,7 @@ their unlisted bits read as 0.
      - bank 1 is owned by the I/O channel
    * - 6
      - ``wait_release``
-     - the oldest transfer that still has bank accesses to make waits for its bank's RELEASE
+     - the oldest transfer in AHB write order that still has bank accesses to make waits for its bank's RELEASE
    * - 7
      - ``wait_bank``
      - an operation waits at issue for a bank to return
@@ -595,9 +609,13 @@ both halves of the handshake are idle.
 A doorbell is answered ERROR, and nothing is queued, when the core is in
 reset, when the descriptor queue is full (``desc_free`` = 0), or when the
 descriptor is bad. Only a bad descriptor sets ``err_desc``. A transfer
-keeps its queue entry until it has finished, so a transfer that waits for
-its RELEASE holds an entry: with one transfer waiting and one queued behind
-it, a third doorbell is refused. A descriptor
+keeps its queue entry until it has finished, and each entry is freed as
+soon as its own transfer has finished, in any order. A transfer that waits
+for its RELEASE holds an entry: with one transfer waiting and another not
+yet finished, a third doorbell is refused. While both entries hold
+transfers that wait for RELEASEs, every doorbell is refused, so a program
+must not make those RELEASEs wait for a transfer that it has not yet
+queued. A descriptor
 is bad when ``base`` or ``stride`` is not 16-byte aligned, ``row_beats``
 or ``row_count`` is 0, ``row_beats`` is over 1024, or
 ``first_row * 8 + row_beats * row_count`` is over 1024.

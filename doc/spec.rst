@@ -74,9 +74,11 @@ has an asynchronous clear. ``rst_n`` passes a two-flop synchronizer and a
 registered tree, with one stage in the top and one at each partition input.
 The top's reset controller holds the core in reset until the AXI master has
 drained, so a core reset never leaves a half-finished AXI transaction
-behind. ``axi_aresetn`` resets the AXI master at once, because after a NoC
-reset or at power-up nothing on the bus can be trusted and a drain could
-wait for responses that never come.
+behind. ``axi_aresetn`` resets the AXI master without a drain, because after a
+NoC reset or at power-up nothing on the bus can be trusted and a drain
+could wait for responses that never come. Its VALIDs take the pin itself,
+so they are low after the first edge that samples it, and the rest of the
+master takes the registered copy.
 
 The AHB slave takes ``hresetn`` directly as its synchronous reset. AHB
 releases it synchronously to ``hclk``, and the slave must answer an access
@@ -151,19 +153,29 @@ Each bank has an owner. A RELEASE in the op stream hands its bank to the
 I/O channel once every earlier op has passed M, and a transfer with the
 ``ret`` flag hands it back when it has finished its last bank access. A
 memory op on a released bank waits at issue. Because ownership moves only
-with the op stream and with transfer completion, the result of a program
-does not depend on the phase of the op link against AHB.
+with the op stream and with transfer completion, the banks' contents at the
+end of a program do not depend on the phase of the op link against AHB.
+The order in which two unordered scatters on different banks reach the NoC
+can depend on it.
 
 I/O channel
 ~~~~~~~~~~~
 
-Descriptors arrive over AHB into a 2-entry queue and start in AHB write
-order. Beat ``k`` of a transfer goes to partition ``k mod 8`` and bank row
+Descriptors arrive over AHB into a 2-entry queue. A transfer starts once
+its bank is released to the I/O channel, or once the issue unit reports a
+RELEASE of that bank that will issue without help from the I/O channel
+(issued already, or queued with no op on the other bank ahead of it), and
+never behind an earlier transfer that will return the same bank. A
+started transfer therefore holds the R or W channel only for a RELEASE
+that needs no I/O progress, and a later transfer on the other bank may
+start first. Either queue entry is freed when its transfer has finished. Beat ``k`` of a transfer goes to partition ``k mod 8`` and bank row
 ``first_row + k div 8``. Reads use INCR bursts of at most 16 beats that
 never cross 4 KB, with up to 16 bursts and 128 beats outstanding. The next
 transfer's first address follows the current one's last, on either bank,
 and its data waits for the bank. That keeps one beat a cycle across a bank
-change whenever the controller releases the bank in time.
+change whenever the RELEASE of the next bank is in the issue queue, with
+no op on the other bank ahead of it, before the current transfer's last
+address goes out, and the bank is granted before its first beat returns.
 
 A burst's round trip ``T`` runs from its address handshake to its last R
 beat. Rows of 8 beats or more run at about one beat a cycle up to
