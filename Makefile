@@ -222,6 +222,7 @@ ci: tools-present
 	$(MAKE) GRADE=1ghz early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) top-bumps-bad
 
 clean:
 	rm -rf $(LP) $(TOP) build/tests

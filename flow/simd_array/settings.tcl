@@ -31,7 +31,10 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set sram_bump_pad 8.0
 set bump_point_step 2.0
-set sram_bumps 4
+# Fine-pitch bumps: centres at least 25 um apart, which is also the spacing of
+# the two 50 um grids along each axis, and pads at least 8 um apart.
+set bump_min_pitch 25.0
+set bump_min_gap 8.0
 
 # scan
 set scan_core_chains 9
