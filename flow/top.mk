@@ -19,7 +19,7 @@ TOP_VIEWS = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB="$(PARTITION_LIB_SS)" P
 # ROUTE_THREADS argument moves it.
 ROUTE_THREADS := 8
 
-.PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-image top-picture top-bumps top-bumps-bad top-signoff top-flat-timing \
+.PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-image top-picture top-bumps top-bumps-bad partition-supply top-signoff top-flat-timing \
         top-flat-timing-bad eco-delay-cell-test
 
 top-floorplan: $(TOP)/2_pdn.odb
@@ -169,6 +169,16 @@ top-bumps-bad:
 	  cat build/tests/bad_bumps.log; echo "the bump check passed pads of VDD and VSS that overlap"; exit 1; fi
 	@grep -E '^FAIL' build/tests/bad_bumps.log
 	@echo "the bump check refused tests/cases/bad_bumps.tsv, as it must"
+
+# Supply points of the partition's own drop analysis, where the top's stacks
+# land on its M5 straps: one table for each row of the array, which the
+# partition's sign-off configuration includes
+PARTITION_SUPPLY := signoff/lane_pair$(GRADE_NAME)_supply
+
+partition-supply: $(TOP)/2_pdn.odb flow/simd_array/partition_supply.tcl $(TOP_SETTINGS)
+	GRID=$< OUT=$(PARTITION_SUPPLY) $(call layout,flow/simd_array/partition_supply.tcl,$(TOP)/partition_supply.log) || \
+	  { tail -n 3 $(TOP)/partition_supply.log; exit 1; }
+	@grep '^partition supply' $(TOP)/partition_supply.log
 
 # The partition's own sign-off run comes first: its power is what the top's
 # drop analysis puts on each partition.

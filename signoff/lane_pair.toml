@@ -1,6 +1,13 @@
 # lane_pair: the hardened partition, placed eight times in simd_array
-include = "signoff/lane_pair.limits.toml"
+include = ["signoff/lane_pair.limits.toml", "signoff/lane_pair_supply_$row.toml"]
 design = "designs/lane_pair.json"
+
+# The drop analysis feeds the partition where the top's via stacks land on its
+# M5 straps (make partition-supply). The array's two rows are mirrored against
+# each other, so their copies see the stacks at other heights. The north row's
+# points give the larger drop, and -D row=south runs the other row's.
+[vars]
+row = "north"
 
 [files]
 synth = "build/lane_pair/1_synth.v"

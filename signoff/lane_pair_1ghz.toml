@@ -1,7 +1,14 @@
 # lane_pair at the 1 GHz grade: the same partition at a 1.000 ns core period
-include = "signoff/lane_pair_1ghz.limits.toml"
+include = ["signoff/lane_pair_1ghz.limits.toml", "signoff/lane_pair_1ghz_supply_$row.toml"]
 name = "lane_pair_1ghz"
 design = "build/1ghz/designs/lane_pair.json"
+
+# The drop analysis feeds the partition where the top's via stacks land on its
+# M5 straps (make partition-supply). The array's two rows are mirrored against
+# each other, so their copies see the stacks at other heights. The north row's
+# points give the larger drop, and -D row=south runs the other row's.
+[vars]
+row = "north"
 
 [files]
 synth = "build/1ghz/lane_pair/1_synth.v"
