@@ -282,3 +282,65 @@ estimate scales as stated (1.65% of 3%). The ``scan_en`` cut is needed both
 ways, since the clocks' edges come 2 ps apart, and no other path between
 ``clk`` and ``hclk`` lost its bound: the crossings follow the core period
 and kept over 800 ps.
+
+Fifth review: transfer order and the reset edges
+------------------------------------------------
+
+The I/O channel's new start rule and queue freeing (``doc/interface.rst``,
+"Transfers" and "Doorbell, status and the crossing"), and the reset edges of
+the AXI VALIDs and ``op_ready``, were reviewed against the requirements and
+the plan by working programs through the documents and the RTL of
+``eco/queue_and_reset.patch``, cycle by cycle, in a directed bench of the
+review's own beside the project's bench. The first version of the rule, a
+start only on an owned bank, is the one that DR-43 found wanting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-41
+     - RELEASE 1, a reduction on bank 1, RELEASE 0; D1 a gather into bank 0 with ``ret``, D2 a gather into bank 1. D1's addresses go out first and its R beats wait for RELEASE 0, which waits behind the reduction, which waits for D2, whose beats cannot pass D1's: STATUS stays 0xE8. The same with two scatters on the W channel.
+     - serious
+     - A transfer starts only when its bank is owned by the I/O channel or its RELEASE is certain (DR-43), and never behind an earlier transfer that returns the same bank. A head that may not start changes places with a later transfer on the other bank that may, unless that one is ordered.
+     - bench ``banks`` (transfer order programs, two gathers, two scatters and both mixed orders, each also behind a finished transfer)
+   * - DR-42
+     - D1 a scatter from bank 0 that waits for RELEASE 0, D2 a gather into bank 1 that completes; D3 is refused, because only the head's entry was freed, and the program hangs as in DR-41.
+     - serious
+     - Either entry is freed when its own transfer completes; the next start is chosen from the entries' state, and STATUS ``wait_release`` follows the oldest entry in AHB write order.
+     - bench ``banks`` (freed-entry program); unit ``io``
+   * - DR-43
+     - With starts only on an owned bank, the AXI channel idles about one NoC round trip at every bank change whose RELEASE comes after the current transfer's last address. A balanced double-buffered kernel at a 100-cycle round trip fell from 0.978 beats and 15.66 FMAs a cycle to 0.80 and 12.8, which undoes DR-04.
+     - serious
+     - The issue unit reports, from a register, a RELEASE of each bank that has issued or waits in its queue with no op on the other bank ahead of it. Such a RELEASE issues whatever the I/O channel does, so a transfer on that bank may start and its beats wait on ``axi_rready``, as before. The kernel is back at 0.978 and 15.66 at round trips of 20, 50 and 100 cycles.
+     - the review's ``pingpong`` and ``late_release`` cases; unit ``io`` (``drain_gather`` starts a gather behind a RELEASE on its way); bench ``workload``
+   * - DR-44
+     - Two transfers that wait for RELEASEs fill the queue, and the reduction that those RELEASEs wait behind needs a third transfer, whose doorbell is refused on every retry.
+     - moderate
+     - No queue of fixed size can take it. The interface now states that while both entries wait for RELEASEs every doorbell is refused, so a program must not make those RELEASEs wait for a transfer that it has not yet queued.
+     - none needed (a rule of the documents)
+   * - DR-45
+     - DR-41's program with D2 ordered still hangs: D2 waits for D1, D1 for RELEASE 0, and RELEASE 0 for D2's return of bank 1.
+     - minor
+     - The ordered flag asks for exactly that wait. The interface now states that the RELEASE an earlier transfer waits for must not depend on an ordered transfer behind it.
+     - none needed (a rule of the documents)
+   * - DR-46
+     - ``axi_aresetn`` low after edge E: a raised ARVALID, AWVALID or WVALID is still high after E+1, and ``op_ready`` is still high then, so an op is taken at E+2 by an issue unit already in reset.
+     - serious
+     - The VALID registers also reset from the pin itself, and ``op_ready`` from the core reset's next state, so both are low after E+1 and in every cycle of the issue unit's reset. The rest of the AXI master keeps the registered reset, so the pin reaches four flops only.
+     - bench ``reset_axi`` and ``reset_core`` (reset edge trials, also a one-cycle ``axi_aresetn``)
+
+These cases held: gathers and scatters in either order and mixed on both
+banks; both entries on one bank with ``ret``, where the second transfer
+issues no address until the second RELEASE; a swap with its RELEASE 0 to
+300 cycles later, with every gathered and scattered word intact; STATUS
+across a swap and across freeing in either order; a core reset in the
+middle of a swapped queue with eight bursts outstanding, whose drain took
+all 128 beats; ``axi_aresetn`` of one and of three cycles with each VALID
+held against a low READY; and the project's bench runs ``workload``,
+``banks`` (also at another ``hclk`` phase), ``reset_core``, ``reset_axi``,
+``reset_fabric``, ``axi_error`` and ``hazards``.
