@@ -51,15 +51,33 @@ proc wiring_check {} {
 # pick is made at the named corner alone.
 proc port_reference_corner {corner} {
   set ::port_reference_corner $corner
+  unset -nocomplain ::port_reference_kept
   if {[lsearch -exact [trace info execution source] {leave port_reference_install}] < 0} {
     trace add execution source leave port_reference_install
   }
+}
+
+# A stage that reads the constraints again can keep earlier picks: after
+# port_reference_keep with the list of clocks and register clock pins that
+# port_reference_picks gave, each clock named takes that pin again.
+# port_reference_corner drops the list.
+proc port_reference_picks {} {
+  array get ::port_reference_taken
+}
+
+proc port_reference_keep {picks} {
+  set ::port_reference_kept $picks
 }
 
 proc port_reference_install {command code result op} {
   if {![string match */signoff/sdc.tcl [lindex $command end]]} return
   if {[info commands ::clock_arrival::sinks] eq ""} { error "port budgets: the helper has no clock_arrival::sinks" }
   proc ::at_mean_arrival {clock} {
+    if {[info exists ::port_reference_kept] && [dict exists $::port_reference_kept $clock]} {
+      set pin [dict get $::port_reference_kept $clock]
+      puts "port budgets: $clock from [get_full_name $pin], kept"
+      return [list -clock $clock -reference_pin $pin]
+    }
     set found [::clock_arrival::sinks $clock]
     if {![dict size $found]} { return [list -clock $clock] }
     set corner $::port_reference_corner
@@ -70,6 +88,7 @@ proc port_reference_install {command code result op} {
     set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
     puts [format "port budgets: %s from %s, %.1f ps from the mean at %s" $clock [lindex $reference 1] \
       [lindex $reference 0] $corner]
+    set ::port_reference_taken($clock) [lindex $reference 2]
     list -clock $clock -reference_pin [lindex $reference 2]
   }
 }
