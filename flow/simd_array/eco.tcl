@@ -13,6 +13,19 @@ source flow/simd_array/edge_obstructions.tcl
 read_db $::env(ROUTED)
 read_top_corners
 read_top_tree_sdc $::env(SDC)
+
+# The port references of this session's first reading, taken on the routed
+# database before any extraction is loaded as the other stages take them.
+# Read again on a loaded extraction, the slow corner's pick sat 50 ps before
+# the one that sign-off takes, and every output port seemed to miss.
+set slow_picks [port_reference_picks]
+proc read_slow_sdc_again {} {
+  set ::clock_tree_built 1
+  port_reference_corner slow
+  port_reference_keep $::slow_picks
+  read_top_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 set edge_obstructions [block_partition_edges]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $route_adjustments {
@@ -146,6 +159,42 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $masters]} { error "eco: setup sizing changed the cell count" }
 set resized [lsort -unique $resized]
 puts [format "eco: %d cells sized for setup under %d ps" $setup_sized $eco_setup_margin]
+
+# Hold at the fast corner's port reference
+#
+# Sign-off times each corner in a session of its own, so its fast-corner
+# port budgets count from the register nearest the fast corner's mean
+# arrival, while the stages pick the reference at the slow corner. In one
+# 1 GHz build the two stood 30 ps apart, and five scan inputs into u_part3
+# that the stages had met missed hold at sign-off by up to 19 ps. Hold is
+# repaired here against the fast corner's reference, with no cell moved
+# and the clock tree left as it is, and the slow references of the start
+# then come back.
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
+set ::clock_tree_built 1
+port_reference_corner fast
+read_top_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+set_dont_use [get_lib_cells $hold_cells]
+read_slow_sdc_again
+set hold_added 0
+set hold_sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr hold_added
+  } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    incr hold_sized
+  } else {
+    continue
+  }
+  lappend resized $name
+}
+puts [format "eco: %d hold cells added and %d sized at the fast corner's port reference" $hold_added $hold_sized]
 
 # Legal placement, and the wires of every net that touches a changed or moved cell
 set before {}
