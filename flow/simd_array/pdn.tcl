@@ -20,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # spacing that the kit's rules ask for.
 #
 # The M8 offset keeps every M8 strap at least 1.3 um from the partitions' pin
-# edges, which lie on the 10.8 um pitch of the mesh. A strap over a pin edge
+# edges, which lie midway between two straps of the mesh. A strap over a pin edge
 # put its stacks between the pins and the spine, and the router could reach
 # those pins only through vias that overlap the partition. The grid adds a
 # power strap of its own along the die's lower edge for the margin rows that

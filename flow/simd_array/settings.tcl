@@ -19,13 +19,20 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set mesh_m8_width 1.0
-set mesh_m8_pitch 10.8
+# The partitions' M5 straps take their supply only where an M8 strap of the
+# same net crosses them. At a 10.8 um pitch the drop along the straps to the
+# SRAMs' pins was 0.86% (0.95% at 1 GHz) against the partition's 0.6%, and
+# half the pitch cuts that part of the drop about fourfold. Offset 4.6 keeps
+# every strap centre at least 1.33 um from the pin edges.
+set mesh_m8_pitch 5.4
 set mesh_m8_offset 4.6
 set mesh_m9_width 1.6
 set mesh_m9_pitch 10.0
 set mesh_m9_offset 2.0
 set stack_cut_pitch 0.078
-set stack_rows 4
+# Two cut rows a stack, so that the doubled stacks take about as many M6
+# tracks over the partitions as four rows did at the 10.8 um pitch.
+set stack_rows 2
 set mesh_cut_pitch 0.114
 set bump_pitch 50.0
 set bump_pad 16.0
