@@ -138,3 +138,108 @@ of one node, so the spread between the landing points of one copy is in
 neither figure. No whole sign-off was run, and the tables of
 ``doc/integration.rst`` that ``make integration-tables`` writes still hold
 the last sign-off's figures.
+
+The M8 pitch
+------------
+
+The partition's drop peaks at the SRAMs' supply pins, where the current
+runs along the 0.12 um M5 straps to the nearest stack. With straps fed as
+ideal everywhere the partition read 0.30% (0.334% at 1 GHz), so about
+0.56% of the 0.86% came from the strap segments between stacks (0.62% of
+0.95% at 1 GHz). That part scales with the square of the stack spacing, so
+the spacing had to fall below about 7 um for the 1 GHz grade. The pin
+edges of the two rows lie at y = 127.44 um and 116.664 um, and a strap
+centre must keep 1.3 um from both. Between 5.4 and 6.8 um no pitch meets
+that, and 6.84 to 7.02 um would leave the 1 GHz grade at an estimated
+0.58 to 0.60%. Halving the pitch to 5.4 um keeps the offset of 4.6 um,
+puts a strap every 2.7 um with the two nets alternating, and leaves every
+centre at least 1.336 um from a pin edge. It was estimated at 0.44% and
+0.49%.
+
+The first trial kept four cut rows a stack. At global route it raised the
+horizontal overflow over the partitions from 258 to 470 (the stacks' M6
+pads cross four or five M6 tracks), the whole overflow from 3,168 to
+3,361, and the setup WNS went from -38.0 to -63.8 ps, so it was stopped
+there. With two cut rows the stacks are twice as many with about the same
+number of V5 cuts (13,290 against 13,774), and the landing points are the
+same. The partition supply tables now hold 294 points of each net in
+either row, in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 10.8 um, 4 rows (before)
+     - 5.4 um, 4 rows
+     - 5.4 um, 2 rows
+   * - 900 MHz, global route overflow
+     - 3,168
+     - 3,361
+     - 3,075
+   * - of which horizontal over the partitions
+     - 258
+     - 470
+     - 322
+   * - of which vertical over the partitions
+     - 757
+     - 639
+     - 601
+   * - 900 MHz, setup WNS / TNS at global route (ps)
+     - -38.0 / -74.5
+     - -63.8 / -109.2
+     - -33.5 / -82.2
+   * - 900 MHz, routed: setup WNS, hold WNS (ps), router violations
+     - +32.3, +10.1, 0
+     -
+     - +25.7, +10.1, 0
+   * - 900 MHz, routed cells / cell area (um2)
+     - 27,952 / 4,340.3
+     -
+     - 28,118 / 4,386.6
+   * - 1 GHz, global route overflow (horizontal over the partitions)
+     - 2,610 (250)
+     -
+     - 2,456 (261)
+   * - 1 GHz, setup WNS / TNS at global route (ps)
+     - -143.3 / -2,687.8
+     -
+     - -178.9 / -4,788.1
+
+Both partitions now meet their share (run folders under
+``build/signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 10.8 um, VDD / VSS (%)
+     - 5.4 um, VDD / VSS (%)
+     - folder
+   * - lane_pair, north row
+     - 0.789 / 0.857
+     - 0.464 / 0.473
+     - ``lane_pair_north_lvs``
+   * - lane_pair_1ghz, north row
+     - 0.875 / 0.952
+     - 0.514 / 0.525
+     - ``lane_pair_1ghz_north_lvs``
+
+The peaks stay at the same SRAMs, 3.31 mV on VSS at
+``u_lane_odd.g_bank[1].u_bank.u_ram`` (3.67 mV at 1 GHz). The rows
+``lane_pair:ir`` and ``lane_pair_1ghz:ir`` are taken out of
+``signoff/pending``, since the check reported nothing failing under them.
+
+What got worse, or was not run
+------------------------------
+
+The routed 900 MHz top lost 6.6 ps of setup slack and took 166 more cells,
+and its repair on extracted wires needed 34 incremental routes against 14
+(the route stage took 941 s against 775 s). At 1 GHz the clock tree came
+out other than the reference's (25,305 cells against 25,437, setup -8.1
+against -7.0 ps), and the global route read 35.6 ps worse in WNS and
+2.1 ns worse in TNS, although its overflow fell. The 1 GHz top was not
+routed to the end in this work, and neither top was analysed for drop on
+the new grid, so the tops' figures above are still those of the 10.8 um
+grid. The south row's partition points were not run, and no whole
+sign-off was run.
+

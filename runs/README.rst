@@ -703,3 +703,21 @@ partitions' or the taps'.
      - not recorded
      - router 13 before, 0 after; 0 in the draws (the marker's window among them)
      - 4,367
+   * - ``2026-12-23-bump-map-and-strap-drop`` (M8 at 5.4 um, two-row stacks)
+     - ``simd_array``
+     - final (routed, ECO, GDS)
+     - +25.7 (routed, extracted)
+     - 0
+     - +10.1
+     - 3,075 at global route
+     - router 0
+     - 4,387
+   * - ``2026-12-23-bump-map-and-strap-drop`` (M8 at 5.4 um, two-row stacks)
+     - ``simd_array`` 1 GHz
+     - global route
+     - -178.9
+     - -4,788
+     - -39.6
+     - 2,456
+     - not routed
+     - 4,028
