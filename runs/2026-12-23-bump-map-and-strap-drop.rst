@@ -204,6 +204,14 @@ either row, in both grades.
      - -143.3 / -2,687.8
      -
      - -178.9 / -4,788.1
+   * - 1 GHz, routed: setup WNS, hold WNS (ps), router violations
+     - -22.2, +10.3, 0
+     -
+     - +4.7, +10.3, 0
+   * - 1 GHz, routed cells / cell area (um2)
+     - 28,081 / 4,291.0
+     -
+     - 29,683 / 4,502.0
 
 Both partitions now meet their share (run folders under
 ``build/signoff``):
@@ -237,9 +245,13 @@ and its repair on extracted wires needed 34 incremental routes against 14
 (the route stage took 941 s against 775 s). At 1 GHz the clock tree came
 out other than the reference's (25,305 cells against 25,437, setup -8.1
 against -7.0 ps), and the global route read 35.6 ps worse in WNS and
-2.1 ns worse in TNS, although its overflow fell. The 1 GHz top was not
-routed to the end in this work, and neither top was analysed for drop on
-the new grid, so the tops' figures above are still those of the 10.8 um
-grid. The south row's partition points were not run, and no whole
+2.1 ns worse in TNS, although its overflow fell. Its repair on extracted
+wires then closed setup (+4.7 ps against -22.2 ps) with 1,602 more cells
+and 211 um2 more area, in 42 incremental routes against 10. The 1 GHz top
+was routed but not taken through the ECO and final stages, and its drop
+was not analysed on the new grid. The 900 MHz top on the new grid reads
+0.977% on VDD (at u_part6) and 1.434% on VSS (at clkbuf_6_0__f_clk),
+against 1.385% and 1.760% before (``simd_array_ir``), so both levels sum
+to 1.91% on the worst rails. The south row's partition points were not run, and no whole
 sign-off was run.
 

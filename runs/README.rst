@@ -714,10 +714,10 @@ partitions' or the taps'.
      - 4,387
    * - ``2026-12-23-bump-map-and-strap-drop`` (M8 at 5.4 um, two-row stacks)
      - ``simd_array`` 1 GHz
-     - global route
-     - -178.9
-     - -4,788
-     - -39.6
-     - 2,456
-     - not routed
-     - 4,028
+     - routed (global route: -178.9 ps, TNS -4,788 ps, hold -39.6 ps)
+     - +4.7 (routed, extracted)
+     - 0
+     - +10.3
+     - 2,456 at global route
+     - router 0
+     - 4,502
