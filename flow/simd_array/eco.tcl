@@ -160,6 +160,70 @@ if {[llength [$block getInsts]] != [dict size $masters]} { error "eco: setup siz
 set resized [lsort -unique $resized]
 puts [format "eco: %d cells sized for setup under %d ps" $setup_sized $eco_setup_margin]
 
+# Chains of output ports that miss
+#
+# Repair puts the last buffer of every long output chain at the notch's inner
+# corner, and its net then runs down the port strip's column, whose vertical
+# tracks are 64 to 78% taken (M5, M7), over what global routing allows. The
+# router led the scan_out[0] net 175 um round it for 51 um apart (47.6 ps).
+# An output port under port_chain_margin has its chain of single-load
+# buffers taken out and laid again along an L: from the driver level to a
+# column port_chain_inset west of the strip, down it to the port's row, and
+# a buffer at that bend drives the short stub into the pin. The first
+# buffer stands at the driver, because a partition's output pin driving the
+# first 50 um of wire itself took 14 ps longer. A grade that sets no
+# port_chain_margin keeps its chains.
+if {[info exists port_chain_margin]} {
+  proc pin_centre {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set chain_buffers {}
+  foreach port [get_ports * -filter "direction == output"] {
+    set port_name [get_full_name $port]
+    set slack [get_property $port slack_max]
+    if {$slack eq "" || $slack >= $port_chain_margin} continue
+    set chain {}
+    set net [get_nets -of_objects $port]
+    while 1 {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $cell ref_name]]} break
+      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
+      if {[llength $loads] != 1} break
+      lappend chain [get_full_name $cell]
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $chain] || [llength $source] != 1} continue
+    lassign [pin_centre [[sta::sta_to_db_pin $source] getBBox]] x0 y0
+    lassign [pin_centre [[$block findBTerm $port_name] getBBox]] x1 y1
+    set column [expr {$x1 - $port_chain_inset}]
+    remove_buffers {*}$chain
+    set level [expr {abs($column - $x0)}]
+    set length [expr {$level + abs($y1 - $y0)}]
+    set count [expr {int(ceil($length / $port_chain_step))}]
+    for {set k 0} {$k <= $count} {incr k} {
+      set along [expr {$length * $k / $count}]
+      if {$along <= $level} {
+        set location [list [expr {$x0 + ($column > $x0 ? $along : -$along)}] $y0]
+      } else {
+        set location [list $column [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $level)}]]
+      }
+      set existing [lmap cell [get_cells -quiet port_chain*] {get_full_name $cell}]
+      insert_buffer -buffer_cell $port_chain_buffer -net [get_nets -of_objects $port] -buffer_name port_chain \
+        -net_name port_chain -location $location
+      foreach cell [get_cells -quiet port_chain*] {
+        if {[get_full_name $cell] ni $existing} { lappend chain_buffers [get_full_name $cell] }
+      }
+    }
+    puts [format "eco: %s at %.1f ps, %d buffers laid again as %d" $port_name $slack [llength $chain] [expr {$count + 1}]]
+  }
+  lappend resized {*}$chain_buffers
+  join_regions "port chains" $chain_buffers
+}
+
 # Hold at the fast corner's port reference
 #
 # Sign-off times each corner in a session of its own, so its fast-corner
