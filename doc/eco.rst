@@ -2,20 +2,23 @@ Release 1.1 ECO: the bank-wait count
 ====================================
 
 Release 1.1 adds one read-only register, WAIT_COUNT at AHB offset 0x18,
-to the signed-off top of release 1.0.3. It counts the ``clk`` cycles in
-which STATUS.``wait_bank`` is 1 (``doc/interface.rst``, section "Doorbell,
-status and the crossing"). The change is made as an ECO on the routed top:
-the release's RTL and flow scripts stay as they are, so that ``make`` still
-rebuilds release 1.0.3's database, and the new logic is copied into that
-database by a script. The partition ``lane_pair`` is not touched, and its
-GDS is the release's file.
+to the top of release 1.0.3. It counts the ``clk`` cycles in which
+STATUS.``wait_bank`` is 1 (``doc/interface.rst``, section "Doorbell, status
+and the crossing"). The change is a patch to the top's RTL, testbench and
+tests. The partition ``lane_pair`` is not touched.
+
+Since release 1.3 the patch is built into a new layout of the top at both
+grades. ``flow/source.mk`` applies it, and then ``eco/queue_and_reset.patch``,
+to a copy of the locked RTL, testbench and tests in ``build/source/src``,
+from which both grades' tops are synthesized. The ECO stage that copied the
+change into release 1.0.3's routed top stays in the tree, but neither the
+Makefile nor CI runs it. It runs at commit ``8aaa751``, as the section "ECO
+flow" describes.
 
 RTL change
 ----------
 
-The change is a patch, ``eco/wait_count.patch``, that ``make`` applies to a
-copy of the RTL, testbench and tests under ``build/simd_array_eco/src``. It touches
-four top-level modules.
+The patch, ``eco/wait_count.patch``, touches four top-level modules.
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +63,33 @@ synchronized ``rst_n`` (stretched by the drain) and for ``axi_aresetn``.
 ``hresetn`` does not reach it. The clock gate's enable includes the reset,
 so the register clears even while no operation waits.
 
+Tests
+-----
+
+The patch carries the bench's checks of the count and the extended unit
+test of the crossing, the AHB slave and the count (``tests/unit/ctrl``).
+Sign-off takes twelve bench runs at most, and the locked bench has
+twelve, so the checks go into the existing runs: every run checks each
+count read against the bounds of ``doc/interface.rst`` and the access
+rules of offset 0x18; ``banks`` and ``workload`` read the count where the
+model (``model/gen_cases.py --count-reads``) says it is 0, unchanged, or
+growing with one waiting operation; the second ``banks`` run has ``hclk``
+0.2% slow, so that its reads meet the crossing at every phase;
+``reset_core``, ``reset_axi`` and ``reset_fabric`` read the count in
+mid-count around each reset alone, in the first ``hclk`` cycle after it,
+and while a read meets it at 16 phases of the handshake. The unit test
+checks the count exactly, cycle by cycle, and its wrap from 2^32 - 1 to 0,
+which no bench run reaches. ``tb/README.rst`` in the patched copy lists
+what the bench cannot see.
+
 ECO flow
 --------
 
-The ECO runs as stages of its own under ``build/simd_array_eco`` (``make
-eco-final``), from release 1.0.3's final database, which ``make`` rebuilds
-unchanged.
+At commit ``8aaa751`` the ECO runs as stages of its own under
+``build/simd_array_eco`` (``flow/eco.mk`` and
+``flow/simd_array/functional_eco.tcl``, ``make eco-final``), from release
+1.0.3's final database, which ``make`` rebuilds unchanged at that commit.
+It applies ``eco/wait_count.patch`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +120,12 @@ unchanged.
      - the base flow's final stage (fill, pins to the outline and their check, DEF, netlist), the GDS merge with the release's partition GDS, and views
 
 Sign-off configuration
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/simd_array_eco.toml`` includes ``signoff/simd_array.limits.toml``
-unchanged, and the settings that it shares with the release's top
-(``signoff/simd_array_common.toml``), so the ECO top is held to the same
+The ECO's sign-off configuration, ``signoff/simd_array_eco.toml``,
+includes ``signoff/simd_array.limits.toml`` unchanged, and the settings
+that it shares with the release's top (``signoff/simd_array_common.toml``),
+so the ECO top is held to the same
 limits, modes, budgets and crossings. It points at the patched copy's
 design description and at the ECO's synthesis, DEF and GDS. Its
 ``[frozen]`` table starts from the release's final DEF and keeps ports,
@@ -113,22 +138,3 @@ area goal is the limits file's.
 
 Equivalence is sign-off's own check of the ECO netlist against the patched
 synthesis (``equiv``) and against the patched RTL (``rtl``).
-
-Tests
------
-
-The patch carries the bench's checks of the count and the extended unit
-test of the crossing, the AHB slave and the count (``tests/unit/ctrl``).
-Sign-off takes twelve bench runs at most, and the release's bench has
-twelve, so the checks go into the existing runs: every run checks each
-count read against the bounds of ``doc/interface.rst`` and the access
-rules of offset 0x18; ``banks`` and ``workload`` read the count where the
-model (``model/gen_cases.py --count-reads``) says it is 0, unchanged, or
-growing with one waiting operation; the second ``banks`` run has ``hclk``
-0.2% slow, so that its reads meet the crossing at every phase;
-``reset_core``, ``reset_axi`` and ``reset_fabric`` read the count in
-mid-count around each reset alone, in the first ``hclk`` cycle after it,
-and while a read meets it at 16 phases of the handshake. The unit test
-checks the count exactly, cycle by cycle, and its wrap from 2^32 - 1 to 0,
-which no bench run reaches. ``tb/README.rst`` in the patched copy lists
-what the bench cannot see.
