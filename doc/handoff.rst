@@ -11,20 +11,38 @@ final stages as they stand and adds only the top's timing views and
 abstract. It fails when a file is missing or empty or a check fails.
 Nothing under ``build/`` is committed.
 
-Since release 1.2.1 each grade hands off its top after the metal-only
-ECO (``runs/2026-12-22-release-1.2.1.rst``), which routed two nets of each
-top again where their M3 stood too close to a partition's grid vias past
-its outline. For the 900 MHz grade that is release 1.1's ECO top
-(``doc/eco.rst``) so mended: its ``simd_array`` files come from
-``build/simd_array_metal`` and that top's own sign-off run,
-``build/signoff/simd_array_metal``. The ``lane_pair`` files are release
-1.0.3's, since neither ECO touches the partition, and the top's GDS holds
-that same partition GDS. An integrator of release 1.1 changes nothing but
-the top's GDS, DEF, SPEF and timing views: the metal-only ECO's sign-off
-holds the netlist, cells, clock tree, pins and outline of release 1.1's top
-exactly, and its wires on every layer but M2 to M7 and V2 to V6. An
-integrator of release 1.0.3 also takes the new netlist and the longer scan
-chains of release 1.1 (see ``doc/integration.rst``).
+Each grade hands off its own top, a layout synthesized from the patched
+copy of the sources (``build/source/src``, see ``doc/eco.rst``), with the
+sign-off run of that top, and its own partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - 900 MHz grade (``build/handoff/``)
+     - 1 GHz grade (``build/handoff/1ghz/``)
+   * - ``lane_pair`` layout, netlist, views and abstract
+     - ``build/lane_pair``
+     - ``build/1ghz/lane_pair``
+   * - ``lane_pair`` SPEF and SDC
+     - ``build/signoff/lane_pair``
+     - ``build/signoff/lane_pair_1ghz``
+   * - ``simd_array`` layout, netlist, views and abstract
+     - ``build/simd_array``
+     - ``build/1ghz/simd_array``
+   * - ``simd_array`` SPEF and SDC
+     - ``build/signoff/simd_array``
+     - ``build/signoff/simd_array_1ghz``
+   * - flat timing reports
+     - ``make top-flat-timing``
+     - ``make GRADE=1ghz top-flat-timing``
+
+The partition is release 1.0.3's at 900 MHz and release 1.2's at 1 GHz, and
+each top's GDS holds its grade's partition GDS. Sign-off holds both tops'
+outline, ports, pins and pin order to those of release 1.1's final top,
+which ``signoff/simd_array_pins.def`` keeps. An integrator of an earlier
+release therefore keeps the partition's layout and the wiring to the
+notch, and takes every file of the top again.
 
 Run it with the ``THREADS`` that ``make signoff`` used. The layout's stage
 keys hold the thread count, so another count would make the stages again,
@@ -253,45 +271,9 @@ The 1 GHz grade
 ``make GRADE=1ghz handoff`` collects the 1 GHz grade in
 ``build/handoff/1ghz/``, beside the 900 MHz grade's in ``build/handoff/``.
 It writes the same 18 files in the same two folders (``lane_pair/`` and
-``simd_array/``) and runs the same checks. Every file comes from the
-grade's own partition and mended top and from their sign-off runs, as the
-table shows beside the 900 MHz grade.
-
-.. list-table::
-   :header-rows: 1
-
-   * - files
-     - 900 MHz grade (``build/handoff/``)
-     - 1 GHz grade (``build/handoff/1ghz/``)
-   * - ``lane_pair`` layout, netlist, views and abstract
-     - ``build/lane_pair``
-     - ``build/1ghz/lane_pair``
-   * - ``lane_pair`` SPEF and SDC
-     - ``build/signoff/lane_pair``
-     - ``build/signoff/lane_pair_1ghz``
-   * - ``simd_array`` layout, netlist, views and abstract
-     - ``build/simd_array_metal``
-     - ``build/1ghz/simd_array_metal``
-   * - ``simd_array`` SPEF and SDC
-     - ``build/signoff/simd_array_metal``
-     - ``build/signoff/simd_array_1ghz_metal``
-   * - flat timing reports
-     - ``make metal-flat-timing``
-     - ``make GRADE=1ghz metal-flat-timing``
-
-The grade's top views are written from its final top with the grade's
-partition views of the same corner, and its GDS holds the grade's partition
-GDS. Its SDC files are those that the grade's sign-off read, from
-``constraints/1ghz/`` with ``clk`` at 1,000 ps. Its abstract is checked
-against the grade's final DEF as described above. The pins and the outline
-are those of release 1.1, which the grade's sign-off holds with its
-``[frozen]`` check (``doc/integration.rst``, section "The 1 GHz grade").
-The grade's layout stages have their own keys in ``build/1ghz/``, and
-``THREADS`` must again be the count that built them.
-
-After release 1.2.1's sign-off run, ``make handoff`` and ``make GRADE=1ghz
-handoff`` each passed every step on the clean-clone build of ``b1db0fd``
-(204 s and 408 s): 18 files, both abstracts, and the top's Liberty views
-within 0.54 ps and 0.50 ps of flat timing on 84 slacks. Each top's GDS in
-the hand-off is the mended top's (``6fb26aae6930`` and ``2822358e6c08``,
-sha256; ``runs/2026-12-22-release-1.2.1.rst``).
+``simd_array/``) and runs the same checks, on the grade's files listed
+above. The grade's top views are written with the grade's partition views
+of the same corner. Its SDC files are those that the grade's sign-off read,
+from ``constraints/1ghz/`` with ``clk`` at 1,000 ps. The grade's layout
+stages have their own keys in ``build/1ghz/``, and ``THREADS`` must again
+be the count that built them.
