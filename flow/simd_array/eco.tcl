@@ -38,45 +38,6 @@ extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 
-# Hold at the fast corner's port reference
-#
-# Sign-off times each corner in a session of its own, so its fast-corner
-# port budgets count from the register nearest the fast corner's mean
-# arrival, while the stages pick the reference at the slow corner. In one
-# 1 GHz build the two stood 30 ps apart, and five scan inputs into u_part3
-# that the stages had met missed hold at sign-off by up to 19 ps. Hold is
-# repaired here against the fast corner's reference, with no cell moved
-# and the clock tree left as it is, and the slow references of the start
-# then come back. It runs ahead of the slew repair below, which takes over
-# the wire of a delay cell that drives one too slowly: one of these cells,
-# added after that repair, left a pin 8 ps over the slew limit.
-set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
-set ::clock_tree_built 1
-port_reference_corner fast
-read_top_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
-set_dont_use [get_lib_cells $hold_cells]
-read_slow_sdc_again
-set hold_changed {}
-set hold_added 0
-set hold_sized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr hold_added
-  } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-    incr hold_sized
-  } else {
-    continue
-  }
-  lappend hold_changed $name
-}
-puts [format "eco: %d hold cells added and %d sized at the fast corner's port reference" $hold_added $hold_sized]
-
 # Pins over the limit less the margin, at the slow corner
 #
 # The pins come from the timer's text report. Each of its lines must be a
@@ -262,6 +223,46 @@ if {[info exists port_chain_margin]} {
   lappend resized {*}$chain_buffers
   join_regions "port chains" $chain_buffers
 }
+
+# Hold at the fast corner's port reference
+#
+# Sign-off times each corner in a session of its own, so its fast-corner
+# port budgets count from the register nearest the fast corner's mean
+# arrival, while the stages pick the reference at the slow corner. In one
+# 1 GHz build the two stood 30 ps apart, and five scan inputs into u_part3
+# that the stages had met missed hold at sign-off by up to 19 ps. Hold is
+# repaired here against the fast corner's reference, with no cell moved
+# and the clock tree left as it is, and the slow references of the start
+# then come back. Its margin is half the route stage's, so that paths which
+# that stage already holds are left alone: at the full margin it padded 31
+# paths on the 900 MHz top that sign-off's own reference did not touch,
+# and one of its delay cells drove a D pin 8 ps over the slew limit.
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
+set ::clock_tree_built 1
+port_reference_corner fast
+read_top_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -skip_cell_moves -skip_placing_again -skip_last_gasp
+set_dont_use [get_lib_cells $hold_cells]
+read_slow_sdc_again
+set hold_changed {}
+set hold_added 0
+set hold_sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr hold_added
+  } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    incr hold_sized
+  } else {
+    continue
+  }
+  lappend hold_changed $name
+}
+puts [format "eco: %d hold cells added and %d sized at the fast corner's port reference" $hold_added $hold_sized]
 
 set resized [lsort -unique [concat $resized $hold_changed]]
 
