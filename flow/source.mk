@@ -33,8 +33,14 @@ $(PATCHED_SRC)/design.json: $(SOURCE)/source.key
 source-design: source
 	signoff run signoff/simd_array.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-# The unit tests and the latency bench of the patched copy
+# The unit tests of the units that the patches change, and the latency
+# bench, on the patched copy; the partition's units run from the checkout,
+# whose tests need its tools/ folder.
+PATCHED_UNIT_TESTS := issue io ctrl
+
 source-unit: source
-	@for test in $(UNIT_TESTS); do echo "unit test $$test"; \
-	  BUILD_DIR=$(abspath build/unit/$$test) bash $(PATCHED_SRC)/tests/unit/$$test/run.sh || exit 1; done
+	@for test in $(PATCHED_UNIT_TESTS); do echo "unit test $$test (patched copy)"; \
+	  bash $(PATCHED_SRC)/tests/unit/$$test/run.sh || exit 1; done
+	@for test in $(filter-out $(PATCHED_UNIT_TESTS),$(UNIT_TESTS)); do echo "unit test $$test"; \
+	  bash tests/unit/$$test/run.sh || exit 1; done
 	bash $(PATCHED_SRC)/tb/scripts/latency.sh
