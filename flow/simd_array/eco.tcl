@@ -13,6 +13,19 @@ source flow/simd_array/edge_obstructions.tcl
 read_db $::env(ROUTED)
 read_top_corners
 read_top_tree_sdc $::env(SDC)
+
+# The port references of this session's first reading, taken on the routed
+# database before any extraction is loaded as the other stages take them.
+# Read again on a loaded extraction, the slow corner's pick sat 50 ps before
+# the one that sign-off takes, and every output port seemed to miss.
+set slow_picks [port_reference_picks]
+proc read_slow_sdc_again {} {
+  set ::clock_tree_built 1
+  port_reference_corner slow
+  port_reference_keep $::slow_picks
+  read_top_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 set edge_obstructions [block_partition_edges]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $route_adjustments {
@@ -146,6 +159,112 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $masters]} { error "eco: setup sizing changed the cell count" }
 set resized [lsort -unique $resized]
 puts [format "eco: %d cells sized for setup under %d ps" $setup_sized $eco_setup_margin]
+
+# Chains of output ports that miss
+#
+# Repair puts the last buffer of every long output chain at the notch's inner
+# corner, and its net then runs down the port strip's column, whose vertical
+# tracks are 64 to 78% taken (M5, M7), over what global routing allows. The
+# router led the scan_out[0] net 175 um round it for 51 um apart (47.6 ps).
+# An output port under port_chain_margin has its chain of single-load
+# buffers taken out and laid again along an L: from the driver level to a
+# column port_chain_inset west of the strip, down it to the port's row, and
+# a buffer at that bend drives the short stub into the pin. The first
+# buffer stands at the driver, because a partition's output pin driving the
+# first 50 um of wire itself took 14 ps longer. A grade that sets no
+# port_chain_margin keeps its chains.
+if {[info exists port_chain_margin]} {
+  proc pin_centre {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set chain_buffers {}
+  foreach port [get_ports * -filter "direction == output"] {
+    set port_name [get_full_name $port]
+    set slack [get_property $port slack_max]
+    if {$slack eq "" || $slack >= $port_chain_margin} continue
+    set chain {}
+    set net [get_nets -of_objects $port]
+    while 1 {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $cell ref_name]]} break
+      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
+      if {[llength $loads] != 1} break
+      lappend chain [get_full_name $cell]
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $chain] || [llength $source] != 1} continue
+    lassign [pin_centre [[sta::sta_to_db_pin $source] getBBox]] x0 y0
+    lassign [pin_centre [[$block findBTerm $port_name] getBBox]] x1 y1
+    set column [expr {$x1 - $port_chain_inset}]
+    remove_buffers {*}$chain
+    set level [expr {abs($column - $x0)}]
+    set length [expr {$level + abs($y1 - $y0)}]
+    set count [expr {int(ceil($length / $port_chain_step))}]
+    for {set k 0} {$k <= $count} {incr k} {
+      set along [expr {$length * $k / $count}]
+      if {$along <= $level} {
+        set location [list [expr {$x0 + ($column > $x0 ? $along : -$along)}] $y0]
+      } else {
+        set location [list $column [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $level)}]]
+      }
+      set existing [lmap cell [get_cells -quiet port_chain*] {get_full_name $cell}]
+      insert_buffer -buffer_cell $port_chain_buffer -net [get_nets -of_objects $port] -buffer_name port_chain \
+        -net_name port_chain -location $location
+      foreach cell [get_cells -quiet port_chain*] {
+        if {[get_full_name $cell] ni $existing} { lappend chain_buffers [get_full_name $cell] }
+      }
+    }
+    puts [format "eco: %s at %.1f ps, %d buffers laid again as %d" $port_name $slack [llength $chain] [expr {$count + 1}]]
+  }
+  lappend resized {*}$chain_buffers
+  join_regions "port chains" $chain_buffers
+}
+
+# Hold at the fast corner's port reference
+#
+# Sign-off times each corner in a session of its own, so its fast-corner
+# port budgets count from the register nearest the fast corner's mean
+# arrival, while the stages pick the reference at the slow corner. In one
+# 1 GHz build the two stood 30 ps apart, and five scan inputs into u_part3
+# that the stages had met missed hold at sign-off by up to 19 ps. Hold is
+# repaired here against the fast corner's reference, with no cell moved
+# and the clock tree left as it is, and the slow references of the start
+# then come back. Its margin is half the route stage's, so that paths which
+# that stage already holds are left alone: at the full margin it padded 31
+# paths on the 900 MHz top that sign-off's own reference did not touch,
+# and one of its delay cells drove a D pin 8 ps over the slew limit.
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
+set ::clock_tree_built 1
+port_reference_corner fast
+read_top_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -skip_cell_moves -skip_placing_again -skip_last_gasp
+set_dont_use [get_lib_cells $hold_cells]
+read_slow_sdc_again
+set hold_changed {}
+set hold_added 0
+set hold_sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr hold_added
+  } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    incr hold_sized
+  } else {
+    continue
+  }
+  lappend hold_changed $name
+}
+puts [format "eco: %d hold cells added and %d sized at the fast corner's port reference" $hold_added $hold_sized]
+
+set resized [lsort -unique [concat $resized $hold_changed]]
 
 # Legal placement, and the wires of every net that touches a changed or moved cell
 set before {}
