@@ -163,8 +163,13 @@ Not run or not finished in this session
 
 * ``make signoff`` from a clean clone; the levels were signed off one at a
   time in the working build.
-* The 1 GHz grade's project checks were started at the end of the
-  session; their result is not recorded here.
+* The 1 GHz grade's project checks (``make GRADE=1ghz checks``) passed
+  scan shift, reset-x, latency, SLVT (5.78% at the top) and the drop split
+  (sum 2.062%), and **failed the boundary skew**: ``FIGURE
+  boundary_station_skew_ps -70.1`` against 29.1 ps (``u_part7``'s station
+  paths read a worst skew of 47.5 ps; neighbor hops 20.8 ps). The cause was
+  not looked at: the port-chain and fast-reference hold steps of the ECO
+  stage, or the clock tree of this build, are the first suspects.
 * ``make handoff``, ``--release`` runs, seeded drc draws of the new tops,
   and the mutant draws of seeds 2 and 3 on the final patched copy (on the
   first version of the mend, draw 3 left one survivor in the ``oldest``
