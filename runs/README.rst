@@ -721,3 +721,21 @@ partitions' or the taps'.
      - 2,456 at global route
      - router 0
      - 4,502
+   * - ``2026-12-23-release-1.3`` (signed off, SIGNOFF PASS 30)
+     - ``simd_array`` 900 MHz
+     - routed ECO (sign-off: setup +58.5 ps, hold +9.7 ps)
+     - +51.6 (routed, extracted)
+     - 0
+     - +10.1
+     - none after routing
+     - router 0
+     - 4,387.6
+   * - ``2026-12-23-release-1.3`` (signed off, SIGNOFF PASS 30)
+     - ``simd_array`` 1 GHz
+     - routed ECO (sign-off: setup +15.0 ps, hold +10.0 ps)
+     - +9.5 (routed, extracted)
+     - 0
+     - +10.3
+     - none after routing
+     - router 0
+     - 4,502.9
