@@ -176,5 +176,5 @@ Not run or not finished in this session
   register, argued equivalent).
 * ``make ci`` on a clean clone of ``377cd9d`` failed in the lane unit test,
   which needs the checkout's ``tools/`` folder and ran from the patched
-  copy; the next commit runs it from the checkout, and ``make source-unit``
-  then passed. The whole of ``make ci`` was not run again.
+  copy; the next commit runs it from the checkout. ``.ci/run`` then passed
+  on a clean clone of ``4d4640f`` with an empty ``HOME`` in 828 s.
