@@ -91,9 +91,11 @@ $(TOP)/5_route.odb: $(TOP)/5_route.key
 	  $(call layout,flow/simd_array/route.tcl,$(TOP)/5_route.log))
 	@grep '^figure' $(TOP)/5_route.log
 
-# slew ECO on the routed database: drivers sized up, their nets routed again
+# ECO on the routed database: stations and nodes clocked level with their
+# partitions, slew, setup and hold repair; their nets routed again
 $(TOP)/5_eco.key: $(TOP)/5_route.odb $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(TOP_SDC) flow/simd_array/eco.tcl \
-                  flow/simd_array/regions.tcl flow/simd_array/report.tcl $(EDGE_FLOW) $(TOP_FLOW) FORCE
+                  flow/simd_array/regions.tcl flow/simd_array/report.tcl flow/simd_array/insertion.tcl \
+                  $(EDGE_FLOW) $(TOP_FLOW) FORCE
 	$(call stage_key,$(TOOL_VERSIONS) $(ROUTE_THREADS))
 
 $(TOP)/5_eco.odb: private override THREADS := $(ROUTE_THREADS)

@@ -1,6 +1,13 @@
-# simd_array slew ECO on the routed database: every driver whose net breaks
-# the slew limit, less a margin, on extracted wires is sized up in place,
-# legalized, and its nets and those of the cells that moved are routed again.
+# simd_array ECO on the routed database, on extracted wires:
+#   1. the stations and reduction nodes on the partitions' bus ports are
+#      clocked level with the partitions that they serve (delay buffers
+#      ahead of their clock gates and registers), routed and extracted again;
+#   2. every driver whose net breaks the slew limit, less a margin, is sized
+#      up in place;
+#   3. paths under the setup margin are sized in place;
+#   4. output port chains under a grade's port_chain_margin are laid again;
+#   5. hold is repaired at the fast corner's port reference;
+# and the nets of every changed or moved cell are routed again.
 
 source flow/simd_array/settings.tcl
 source flow/kit.tcl
@@ -9,6 +16,7 @@ source flow/checks.tcl
 source flow/simd_array/constraints.tcl
 source flow/simd_array/regions.tcl
 source flow/simd_array/edge_obstructions.tcl
+source flow/simd_array/insertion.tcl
 
 read_db $::env(ROUTED)
 read_top_corners
@@ -32,11 +40,215 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Legal placement, and the wires of every net that touches a changed or
+# moved cell routed again
+proc route_changes {changed report} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name ni $changed && [dict get $before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts [format "eco: %d cells changed, %d nets routed again" [llength $changed] [dict size $touched]]
+
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $report -verbose 1 {*}$::routing_seed
+}
+
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $::env(OUT)_before.spef
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
+
+# Clock balance across the partitions' edges
+#
+# The tree stage balances the partitions against the stations and reduction
+# nodes on their bus ports on estimated wires, and the routed tree does not
+# keep to it: the estimate misjudges the long trunk nets, one way for the
+# stations' branches and the other for the partitions'. Here, on the
+# extracted tree, each station or node is clocked level with the middle of
+# the partitions that it serves (clock pin arrival plus the view's insertion
+# delay), which is what the boundary skew measures. Only delay is added,
+# ahead of a clock gate of the station (all registers behind it) or ahead of
+# the station's own registers on a leaf net, one buffer at a time, each of
+# the size that lands nearest the target. The station's launching paths
+# into the hub have hundreds of ps of setup to spare, and the later capture
+# gains setup on the partitions' outputs; hold is repaired further down. The
+# buffers are routed and extracted at once and the balance read again, up to
+# clock_balance_passes times.
+set clock_balance_tolerance_ps 10.0
+set clock_balance_passes 3
+set clock_balance_chain 6
+set clock_balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set insertion [insertion_table $::env(PARTITION_LIB)]
+
+proc partition_registers_at {part} {
+  set pin [get_pins $part/clk]
+  expr {[get_property $pin arrival_max_rise] + [insertion_at $::insertion [get_property $pin slew_max_rise]]}
+}
+
+# Stations and nodes on the bus ports, each with the partitions it serves
+set station_parts {}
+foreach part [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition_master" *] {get_full_name $cell}]] {
+  set ends [concat [get_fanin -to [get_pins "$part/bc_valid $part/io_valid"] -startpoints_only -flat] \
+    [get_fanout -from [get_pins "$part/red_valid $part/io_rvalid"] -endpoints_only -flat]]
+  foreach end $ends {
+    set cell [get_cells -quiet -of_objects $end]
+    if {$cell eq "" || [get_property $cell ref_name] eq $partition_master} continue
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    if {![regexp {^(.+)\.[^.]+$} [get_full_name $cell] -> station]} {
+      error "clock balance: register [get_full_name $cell] on $part's ports is in no station"
+    }
+    dict set station_parts $station $part 1
+  }
+}
+if {![dict size $station_parts]} { error "clock balance: no station on the partitions' ports" }
+
+# The clock gate of the station that a register's clock passes, through
+# buffers only, or "" for a register on the tree's ungated branches
+proc station_gate {clock_pin station} {
+  set net [get_nets -of_objects $clock_pin]
+  for {set level 0} {$level < 16} {incr level} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { return "" }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      if {[string first "$station." [get_full_name $cell]] != 0} {
+        error "clock balance: [get_full_name $clock_pin] is gated by [get_full_name $cell], outside $station"
+      }
+      return $cell
+    }
+    if {![string match BUF* $master]} { return "" }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+# A station's groups: "gate NAME" with the gate's clock pin as the load, or
+# "leaf NET" with the station's registers on that net as loads; each with
+# the clock pins of its registers, whose mean arrival is the group's.
+proc station_groups {station} {
+  set groups {}
+  foreach cell [get_cells -quiet -filter "is_sequential" "$station.*"] {
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set clock [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock] != 1} { error "clock balance: no clock pin on [get_full_name $cell]" }
+    set gate [station_gate $clock $station]
+    if {$gate ne ""} {
+      set key "gate [get_full_name $gate]"
+      dict set groups $key loads [get_pins [get_full_name $gate]/CLK]
+    } else {
+      set key "leaf [get_full_name [get_nets -of_objects $clock]]"
+      dict set groups $key loads [concat [expr {[dict exists $groups $key] ? [dict get $groups $key loads] : {}}] $clock]
+    }
+    dict set groups $key registers [concat [expr {[dict exists $groups $key registers] ? [dict get $groups $key registers] : {}}] $clock]
+  }
+  if {![dict size $groups]} { error "clock balance: no registers in $station" }
+  return $groups
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || ![string is double $value]} { error "clock balance: no arrival at [get_full_name $pin]" }
+    set sum [expr {$sum + $value}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc station_target {station} {
+  set times [lmap part [dict keys [dict get $::station_parts $station]] {partition_registers_at $part}]
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+}
+
+# One pass: every group early by more than the tolerance gets buffers ahead
+# of its loads until it is not; returns the new buffers.
+proc balance_stations {pass} {
+  set added {}
+  dict for {station parts} $::station_parts {
+    set target [station_target $station]
+    dict for {key group} [station_groups $station] {
+      set registers [dict get $group registers]
+      set loads [dict get $group loads]
+      set start [mean_arrival $registers]
+      set arrival $start
+      set count 0
+      while {$target - $arrival > $::clock_balance_tolerance_ps && $count < $::clock_balance_chain} {
+        set first [get_cells -of_objects [lindex $loads 0]]
+        lassign [[sta::sta_to_db_inst $first] getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set existing [lmap cell [get_cells -quiet clock_eco*] {get_full_name $cell}]
+        insert_buffer -buffer_cell [lindex $::clock_balance_cells 0] -load_pins $loads -buffer_name clock_eco \
+          -net_name clock_eco -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set new [lmap cell [get_cells -quiet clock_eco*] {
+          if {[get_full_name $cell] in $existing} continue
+          get_full_name $cell
+        }]
+        if {[llength $new] != 1} { error "clock balance: no buffer added ahead of $key" }
+        set buffer [get_cells [lindex $new 0]]
+        set best ""
+        foreach master $::clock_balance_cells {
+          replace_cell $buffer $master
+          set miss [expr {abs($target - [mean_arrival $registers])}]
+          if {$best eq "" || $miss < $best_miss} {
+            set best $master
+            set best_miss $miss
+          }
+        }
+        replace_cell $buffer $best
+        set arrival [mean_arrival $registers]
+        lappend added [lindex $new 0]
+        incr count
+      }
+      puts [format "clock balance: pass %d %s %s at %.1f ps, target %.1f ps, %d buffers, now %.1f ps" \
+        $pass $station $key $start $target $count $arrival]
+    }
+  }
+  return $added
+}
+
+set clock_balance_cells_added {}
+set clock_balance_routed 0
+for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+  set added [balance_stations $pass]
+  if {![llength $added]} break
+  incr clock_balance_routed
+  set_dont_touch [get_cells $added]
+  join_regions "clock balance buffers" $added
+  lappend clock_balance_cells_added {*}$added
+  route_changes $added $::env(OUT)_clock_drc.rpt
+  puts "clock balance: pass $pass router markers [llength [read_router_report $::env(OUT)_clock_drc.rpt]]"
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(OUT)_clock.spef
+  read_spef $::env(OUT)_clock.spef
+}
+puts [format "clock balance: %d buffers, routed in %d passes" [llength $clock_balance_cells_added] $clock_balance_routed]
+dict for {station parts} $station_parts {
+  set target [station_target $station]
+  dict for {key group} [station_groups $station] {
+    puts [format "clock balance: %s %s at %.1f ps, target %.1f ps" $station $key [mean_arrival [dict get $group registers]] $target]
+  }
+}
 
 # Pins over the limit less the margin, at the slow corner
 #
@@ -237,7 +449,6 @@ if {[info exists port_chain_margin]} {
 # that stage already holds are left alone: at the full margin it padded 31
 # paths on the 900 MHz top that sign-off's own reference did not touch,
 # and one of its delay cells drove a D pin 8 ps over the slew limit.
-set block [ord::get_db_block]
 set cells_before {}
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
 set ::clock_tree_built 1
@@ -266,33 +477,7 @@ puts [format "eco: %d hold cells added and %d sized at the fast corner's port re
 
 set resized [lsort -unique [concat $resized $hold_changed]]
 
-# Legal placement, and the wires of every net that touches a changed or moved cell
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {$name ni $resized && [dict get $before $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts [format "eco: %d cells sized up or buffered, %d nets routed again" [llength $resized] [dict size $touched]]
-
-global_route -end_incremental
-global_connect
-detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1 {*}$routing_seed
-
+route_changes $resized $::env(OUT)_drc.rpt
 router_markers $::env(OUT)_drc.rpt
 check_supplies_connected
 
