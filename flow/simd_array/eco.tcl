@@ -99,6 +99,9 @@ set clock_balance_chain 6
 set clock_balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set insertion [insertion_table $::env(PARTITION_LIB)]
+set clock_eco_gates 0
+set held_behind {}
+set clock_balance_moved {}
 
 proc partition_registers_at {part} {
   set pin [get_pins $part/clk]
@@ -121,6 +124,29 @@ foreach part [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $part
   }
 }
 if {![dict size $station_parts]} { error "clock balance: no station on the partitions' ports" }
+
+# Registers on the top's port paths keep their clock: sign-off holds them
+# within 5% of the period of their mean arrival, which lies well before the
+# partitions' registers. Ports that a sign-off mode holds constant (scan_en)
+# reach only enable pins and are not counted.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+}
+set port_registers {}
+foreach port [get_ports * -filter "direction == input"] {
+  if {[get_full_name $port] in $clock_sources} continue
+  foreach end [get_fanout -from $port -endpoints_only -flat] {
+    if {[get_property $end lib_pin_name] ni {D SI}} continue
+    dict set port_registers [get_full_name [get_cells -of_objects $end]] 1
+  }
+}
+foreach port [get_ports * -filter "direction == output"] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell ne ""} { dict set port_registers [get_full_name $cell] 1 }
+  }
+}
 
 # The clock gate of the station that a register's clock passes, through
 # buffers only, or "" for a register on the tree's ungated branches
@@ -148,10 +174,18 @@ proc station_gate {clock_pin station} {
 # the clock pins of its registers, whose mean arrival is the group's.
 proc station_groups {station} {
   set groups {}
+  set ::held_behind {}
   foreach cell [get_cells -quiet -filter "is_sequential" "$station.*"] {
     if {[string match ICG* [get_property $cell ref_name]]} continue
     set clock [get_pins -quiet [get_full_name $cell]/CLK]
     if {[llength $clock] != 1} { error "clock balance: no clock pin on [get_full_name $cell]" }
+    if {[dict exists $::port_registers [get_full_name $cell]]} {
+      # held: the station's gate ahead of it, if any, is cloned for it before
+      # that gate is delayed; a clone made in an earlier pass is no station's
+      if {[catch {station_gate $clock $station} gate]} { set gate "" }
+      if {$gate ne ""} { dict lappend ::held_behind [get_full_name $gate] $clock }
+      continue
+    }
     set gate [station_gate $clock $station]
     if {$gate ne ""} {
       set key "gate [get_full_name $gate]"
@@ -181,6 +215,37 @@ proc station_target {station} {
   expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
 }
 
+# A clock gate of the same cell, inputs and place for the registers on port
+# paths behind a gate that is about to be delayed, driving them directly
+proc clone_gate {gate_name clock_pins} {
+  set block [ord::get_db_block]
+  set gate [sta::sta_to_db_inst [get_cells $gate_name]]
+  set name clock_eco_gate[incr ::clock_eco_gates]
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  if {$clone eq "NULL"} { error "clock balance: no clone of $gate_name" }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $clock_pins 0]]] getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  foreach term {CLK ENA SE} {
+    set net [[$gate findITerm $term] getNet]
+    if {$net eq "NULL"} { error "clock balance: $gate_name has no $term net" }
+    [$clone findITerm $term] connect $net
+  }
+  set gated [odb::dbNet_create $block ${name}_gclk]
+  $gated setSigType CLOCK
+  [$clone findITerm GCLK] connect $gated
+  set moved {}
+  foreach pin $clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend moved [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  puts "clock balance: $name clocks [join $moved {, }] on a port path, ahead of the delay of $gate_name"
+  lappend ::clock_balance_moved {*}$moved
+  return $name
+}
+
 # One pass: every group early by more than the tolerance gets buffers ahead
 # of its loads until it is not; returns the new buffers.
 proc balance_stations {pass} {
@@ -193,6 +258,10 @@ proc balance_stations {pass} {
       set start [mean_arrival $registers]
       set arrival $start
       set count 0
+      if {$target - $arrival > $::clock_balance_tolerance_ps && [lindex $key 0] eq "gate" &&
+          [dict exists $::held_behind [lindex $key 1]]} {
+        lappend added [clone_gate [lindex $key 1] [dict get $::held_behind [lindex $key 1]]]
+      }
       while {$target - $arrival > $::clock_balance_tolerance_ps && $count < $::clock_balance_chain} {
         set first [get_cells -of_objects [lindex $loads 0]]
         lassign [[sta::sta_to_db_inst $first] getLocation] x y
@@ -228,6 +297,7 @@ proc balance_stations {pass} {
 }
 
 set clock_balance_cells_added {}
+set clock_balance_held {}
 set clock_balance_routed 0
 for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   set added [balance_stations $pass]
@@ -236,7 +306,9 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   set_dont_touch [get_cells $added]
   join_regions "clock balance buffers" $added
   lappend clock_balance_cells_added {*}$added
-  route_changes $added $::env(OUT)_clock_drc.rpt
+  route_changes [concat $added $clock_balance_moved] $::env(OUT)_clock_drc.rpt
+  lappend clock_balance_held {*}$clock_balance_moved
+  set clock_balance_moved {}
   puts "clock balance: pass $pass router markers [llength [read_router_report $::env(OUT)_clock_drc.rpt]]"
   extract_parasitics -ext_model_file $rules
   write_spef $::env(OUT)_clock.spef
@@ -248,6 +320,11 @@ dict for {station parts} $station_parts {
   dict for {key group} [station_groups $station] {
     puts [format "clock balance: %s %s at %.1f ps, target %.1f ps" $station $key [mean_arrival [dict get $group registers]] $target]
   }
+}
+foreach name $clock_balance_held {
+  set pin [sta::db_to_sta_pin [[[ord::get_db_block] findInst $name] findITerm CLK]]
+  puts [format "clock balance: %s on a port path at %.1f ps" [get_full_name [get_cells -of_objects $pin]] \
+    [get_property $pin arrival_max_rise]]
 }
 
 # Pins over the limit less the margin, at the slow corner
