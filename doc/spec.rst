@@ -418,7 +418,24 @@ partition's registers are clocked one insertion delay after its clock pin
 (about 235 ps at SS, the ``max_clock_tree_path`` arc of its slow timing
 view). The top's tree places each partition pin so that these registers are
 clocked together with the stations and reduction nodes on the partition's
-bus ports, and with the neighbor partitions.
+bus ports, and with the neighbor partitions. The tree stage can judge that
+only on estimated wires, and the routed tree departs from them by up to
+35 ps either way, since the estimate misjudges the long trunk nets. The
+routed top's ECO stage (``flow/simd_array/eco.tcl``) therefore levels the
+stations and nodes again on the extracted tree: each gets delay buffers
+ahead of its clock gates and its ungated registers until it stands at the
+middle of the partitions that it serves. Only delay is added, and the
+stations' launching paths into the hub have hundreds of picoseconds of
+setup to spare. A register on one of the top's port paths keeps its clock,
+since sign-off holds those within 5% of the period of their mean; where it
+sits behind a station's gate, it gets a copy of that gate on the undelayed
+branch. On the 1 GHz top one register is so held, the first flop of scan
+chain 64 in reduction node 3, which stands about 110 ps before the
+partitions whose reduction data it captures. That register is outside
+the boundary limit below, on its setup side, which sign-off's setup check
+covers instead (+43.8 ps at SS on its worst path, from ``u_part7``, in the
+run of release 1.3.1); the project's boundary check reads only the
+registers that the partitions' valid ports reach and does not see it.
 
 Boundary skew is the clock arrival at the capturing registers less that at
 the launching registers, on a path across a partition's edge, at the slow
@@ -693,14 +710,18 @@ does not bind, because the neighbor hop's 167 ps leave over 125 ps beyond
 the 20 um wire at the corner.
 
 The 900 MHz tree holds each partition's registers to the median arrival of
-all stations and nodes, within 15 ps. With the grade's tighter limit that
-was not enough: ``u_part2`` stood 34.6 ps before one of the two stations
-that launch into it, while the nodes that capture from it were 18 to 23 ps
-after it. The grade's tree therefore holds each partition to the middle of
-the arrivals at the stations and nodes on its own ports
-(``partition_balance_reference own`` in ``flow/1ghz/simd_array/settings.tcl``),
-which gave ``u_part2`` one delay buffer and brought every station path
-within 13.1 ps and every neighbor hop within 27.7 ps.
+all stations and nodes, within 15 ps. The grade's tree holds each partition
+to the middle of the arrivals at the stations and nodes on its own ports
+instead (``partition_balance_reference own`` in
+``flow/1ghz/simd_array/settings.tcl``), since with the median ``u_part2``
+stood 34.6 ps before one of its own stations at placement. Routed, the
+tree still left reduction node 1 70 ps before ``u_part2`` and the west
+stations 45 to 55 ps before their partitions, which no partition position
+could mend (node 1 and the east stations stood 68.6 ps apart, against
+twice the limit): the ECO stage's balance described under "Scan and clock
+gating" brings them level. ``make GRADE=1ghz port-skew`` reads -24.7 ps
+on station paths and 20.7 ps on neighbor hops on the top of release 1.3.1
+(``runs/2026-12-23-release-1.3.1.rst``).
 
 Scan enable between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -878,8 +899,8 @@ for them.
      - the repair buffers the long hops and the scan wires to the far partitions as at 900 MHz
      - not needed for sign-off; M6 and M7 with repeaters for the scan wires of chains 0 to 63, the grade's tightest paths, and for the hops into the quad nodes and the root are held in reserve
    * - clock tree
-     - the targets of the 900 MHz grade, with the top's tree balanced against the 1 GHz partition's insertion delay, and each partition against its own stations and nodes
-     - needed: each partition held to the middle of the stations and nodes on its own ports, where the 900 MHz tree left a station path at -34.6 ps against the grade's 29.1 ps
+     - the targets of the 900 MHz grade, with the top's tree balanced against the 1 GHz partition's insertion delay, each partition against its own stations and nodes, and the stations and nodes levelled with their partitions on the routed tree by the ECO stage
+     - needed: each partition held to the middle of the stations and nodes on its own ports, where the 900 MHz tree left a station path at -34.6 ps against the grade's 29.1 ps at placement; and the ECO's balance, without which the routed tree of release 1.3 read -70.1 ps
    * - power grid
      - unchanged, with the same bumps
      - not needed (estimated drop 1.65% of 3%)

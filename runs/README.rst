@@ -739,3 +739,21 @@ partitions' or the taps'.
      - none after routing
      - router 0
      - 4,502.9
+   * - ``2026-12-23-release-1.3.1`` (clock balance in the ECO; signed off, SIGNOFF PASS 30)
+     - ``simd_array`` 900 MHz
+     - routed ECO (sign-off: setup +58.8 ps, hold +9.7 ps)
+     - +52.0 (routed, extracted)
+     - 0
+     - +10.1
+     - none after routing
+     - router 0
+     - 4,388.2
+   * - ``2026-12-23-release-1.3.1`` (clock balance in the ECO; signed off, SIGNOFF PASS 30)
+     - ``simd_array`` 1 GHz
+     - routed ECO (sign-off: setup +9.8 ps, hold +10.0 ps)
+     - +18.8 (routed, extracted)
+     - 0
+     - +10.3
+     - none after routing
+     - router 0
+     - 4,507.4
