@@ -154,15 +154,24 @@ at both grades:
 Flat timing (``make top-flat-timing``), functional mode: 900 MHz setup
 +30.9 ps at SS and hold +2.2 ps at FF; 1 GHz +21.9 ps and +8.5 ps. The drc check drew
 265 of each top's 1,325 windows on its default draw (231 and 234 of them
-holding shapes), with no marker in a judged rule. A second draw of each (``--only drc
---seed 1``) added 119 and 114 windows with shapes, again with no marker:
-together 350 and 348 of the 1,039 windows that overlap the outline
-(``runs/drc_windows/simd_array_900_r131.txt`` and
+holding shapes), with no marker in a judged rule. Three more draws of each
+(``--only drc --seed`` 1, 2 and 3) added 119, 94 and 72 windows with shapes
+at 900 MHz and 114, 88 and 72 at 1 GHz, all with no marker: together 516
+and 508 of the 1,039 windows that overlap the outline (49.7% and 48.9%).
+Of the windows that no run drew, 17 and 18 hold logic cells of the top (312
+of 28,137 and 159 of 29,741 cells); the rest hold only fill, taps, wires
+and the macros' shapes (``runs/drc_windows/simd_array_900_r131.txt`` and
 ``simd_array_1ghz_r131.txt``; ``make drc-draws-table`` lists every draw).
+
+``make handoff`` and ``make GRADE=1ghz handoff`` passed: 18 files each,
+both levels' abstracts checked against their designs, and the top's
+Liberty arcs within 5 ps of flat timing (84 slacks, largest difference
+0.60 ps and 1.12 ps). ``.ci/run`` passed on a clean clone of ``f1e4378``
+with an empty ``HOME`` in 961 s.
 
 Not run
 -------
 
-* ``make signoff`` from a clean clone, ``make handoff`` and ``--release``
-  runs; the tops were signed off one at a time in the working builds.
+* ``make signoff`` from a clean clone and ``--release`` runs; the tops
+  were signed off one at a time in the working builds.
 * The mutant draws of seeds 2 and 3 on the final patched copy.
