@@ -28,7 +28,7 @@ its clock pin's arrival plus its view's insertion delay. On release 1.3's
 
 The tree stage had balanced them on placement estimates: there the
 stations' median was 443.7 ps and the partitions 418 to 451 ps. Timed
-again stage by stage (a script of our own on ``4_cts.odb``, ``5_route.odb``
+again stage by stage (a script of our own, not committed, on ``4_cts.odb``, ``5_route.odb``
 with its extraction, ``5_eco.odb`` and ``6_final.odb``), the shift comes
 all at routing: the stations' branches came 5 to 35 ps earlier than
 estimated, and the partitions' clock pins 8 to 22 ps later. The walk of

@@ -739,6 +739,15 @@ partitions' or the taps'.
      - none after routing
      - router 0
      - 4,502.9
+   * - ``2026-12-23-release-1.3.1`` (first clock balance, port registers delayed too; sign-off clocks FAIL, run stopped before drc)
+     - ``simd_array`` 1 GHz
+     - routed ECO (sign-off slack passed; ``port_skew`` 62.96 ps against 50 ps on node 3's scan chain 64 flop)
+     - +18.8 (routed, extracted)
+     - 0
+     - +10.3
+     - none after routing
+     - router 0
+     - 4,506.9
    * - ``2026-12-23-release-1.3.1`` (clock balance in the ECO; signed off, SIGNOFF PASS 30)
      - ``simd_array`` 900 MHz
      - routed ECO (sign-off: setup +58.8 ps, hold +9.7 ps)
