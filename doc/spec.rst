@@ -474,10 +474,9 @@ the SRAM columns.
 1 GHz grade
 -----------
 
-The 1 GHz grade is release 1.1's array with the core clock at 1.000 ns.
-Its function, RTL, outline and pins are those of release 1.1, and both
-levels are synthesized, placed and routed again at the shorter period
-instead of being changed by an ECO. Timing is signed off at the same
+The 1 GHz grade has the 900 MHz grade's function, RTL and patched sources,
+with the core clock at 1.000 ns. Both levels are synthesized, placed and
+routed at the shorter period. Timing is signed off at the same
 corners as the 900 MHz grade (SS, 0.63 V, 100 C with 5% on-chip variation
 for setup, and FF as well for hold) and with the same uncertainty of 33 ps
 for setup and 8 ps for hold. ``hclk`` stays at 2.222 ns (450 MHz) and the
@@ -496,10 +495,8 @@ What stays
 ~~~~~~~~~~
 
 The partition is synthesized from the locked RTL in ``rtl/``, which has not
-changed since the freeze. The top is synthesized from release 1.1's patched
-copy of the sources (``eco/wait_count.patch``, which ``make`` applies in
-``build/simd_array_eco/src``), so the grade has WAIT_COUNT and behaves at
-the ports and registers as release 1.1 does. The latencies in cycles stay
+changed since the freeze. The top is synthesized from the patched copy of
+the sources in ``build/source/src``, as the 900 MHz grade's is. The latencies in cycles stay
 (broadcast 5, reduction 6, against bounds of 6 and 8), and so does the
 throughput of 16 FMAs and one AXI beat a cycle. The bounds would leave room
 for one more broadcast station and two more reduction stations, but a
@@ -514,12 +511,11 @@ sites, channels and spine, and the top keeps its power grid and bump
 points, which the configurations of both grades share
 (``signoff/simd_array_common.toml``).
 
-The top's ports, pin positions and pin order are those of release 1.1, so
-that the chip can place either grade in the same L with the same wiring
-and bump map. The grade's sign-off holds them with its ``[frozen]`` check
-against release 1.1's final top (``build/simd_array_eco/6_final.def``),
-which keeps ports, pins, pin order and outline. Placement and clock tree
-are the grade's own.
+The grade's outline, ports, pins and pin order are release 1.1's, so that
+the chip can place either grade in the same L with the same wiring and
+bump map. The grade's sign-off holds them with its ``[frozen]`` check
+against ``signoff/simd_array_pins.def``. Placement and clock tree are the
+grade's own.
 
 Port budgets
 ~~~~~~~~~~~~
