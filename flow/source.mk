@@ -4,7 +4,7 @@
 
 SOURCE := build/source
 PATCHED_SRC := $(SOURCE)/src
-SOURCE_PATCHES := eco/wait_count.patch eco/queue_and_reset.patch
+SOURCE_PATCHES := eco/wait_count.patch eco/queue_and_reset.patch eco/transfer_start.patch
 SOURCE_FILES := design.json $(sort $(shell find rtl tb tests designs -type f))
 
 .PHONY: source source-design source-unit
