@@ -426,7 +426,8 @@ released bank 1 run to completion.
 A started transfer's data moves once its bank is owned by the I/O channel
 and every earlier transfer has finished its own accesses to that bank. A gather holds ``axi_rready`` low until it
 may write the bank; otherwise ``axi_rready`` is high while a gather is
-active. A scatter sends W data only once it may read the bank.
+active. A scatter sends W data only once it may read the bank. A transfer
+that has not started makes no bank access and returns no bank.
 
 Up to 16 read bursts and 128 read beats may be outstanding. A transfer
 that may start by then issues its first address right after the current
