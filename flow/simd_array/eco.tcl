@@ -2,6 +2,9 @@
 #   1. the stations and reduction nodes on the partitions' bus ports are
 #      clocked level with the partitions that they serve (delay buffers
 #      ahead of their clock gates and registers), routed and extracted again;
+#      registers on port paths behind a delayed gate move to a copy of it
+#      and are clocked at the mean of the port registers; partitions early
+#      against the partitions' mean are delayed first;
 #   2. every driver whose net breaks the slew limit, less a margin, is sized
 #      up in place;
 #   3. paths under the setup margin are sized in place;
@@ -82,18 +85,21 @@ read_spef $spef
 # The tree stage balances the partitions against the stations and reduction
 # nodes on their bus ports on estimated wires, and the routed tree does not
 # keep to it: the estimate misjudges the long trunk nets, one way for the
-# stations' branches and the other for the partitions'. Here, on the
-# extracted tree, each station or node is clocked level with the middle of
-# the partitions that it serves (clock pin arrival plus the view's insertion
-# delay), which is what the boundary skew measures. Only delay is added,
-# ahead of a clock gate of the station (all registers behind it) or ahead of
-# the station's own registers on a leaf net, one buffer at a time, each of
+# stations' branches and the other for the partitions', and its errors
+# differ between partitions. Here, on the extracted tree, a partition early
+# against the partitions' mean is delayed ahead of its clk pin, and each
+# station or node is then clocked level with the middle of the partitions
+# that it serves (clock pin arrival plus the view's insertion delay), which
+# is what the boundary skew measures. Only delay is added, ahead of a
+# partition's clk pin, of a clock gate of a station (all registers behind
+# it) or of a station's own registers on a leaf net, one buffer at a time, each of
 # the size that lands nearest the target. The station's launching paths
 # into the hub have hundreds of ps of setup to spare, and the later capture
 # gains setup on the partitions' outputs; hold is repaired further down. The
 # buffers are routed and extracted at once and the balance read again, up to
 # clock_balance_passes times.
 set clock_balance_tolerance_ps 10.0
+set held_window_share 0.5
 set clock_balance_passes 3
 set clock_balance_chain 6
 set clock_balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
@@ -109,8 +115,9 @@ proc partition_registers_at {part} {
 }
 
 # Stations and nodes on the bus ports, each with the partitions it serves
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition_master" *] {get_full_name $cell}]]
 set station_parts {}
-foreach part [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition_master" *] {get_full_name $cell}]] {
+foreach part $partitions {
   set ends [concat [get_fanin -to [get_pins "$part/bc_valid $part/io_valid"] -startpoints_only -flat] \
     [get_fanout -from [get_pins "$part/red_valid $part/io_rvalid"] -endpoints_only -flat]]
   foreach end $ends {
@@ -138,13 +145,26 @@ foreach port [get_ports * -filter "direction == input"] {
   if {[get_full_name $port] in $clock_sources} continue
   foreach end [get_fanout -from $port -endpoints_only -flat] {
     if {[get_property $end lib_pin_name] ni {D SI}} continue
-    dict set port_registers [get_full_name [get_cells -of_objects $end]] 1
+    set cell [get_cells -of_objects $end]
+    dict set port_registers [get_full_name $cell] $cell
   }
 }
 foreach port [get_ports * -filter "direction == output"] {
   foreach start [get_fanin -to $port -startpoints_only -flat] {
     set cell [get_cells -quiet -of_objects $start]
-    if {$cell ne ""} { dict set port_registers [get_full_name $cell] 1 }
+    if {$cell ne ""} { dict set port_registers [get_full_name $cell] $cell }
+  }
+}
+
+# their clock pins by clock
+proc clock_names {pin} {
+  lsort [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+set port_register_clocks {}
+dict for {name cell} $port_registers {
+  if {[get_property $cell ref_name] eq $partition_master} continue
+  foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] {
+    dict lappend port_register_clocks [clock_names $pin] $pin
   }
 }
 
@@ -250,48 +270,107 @@ proc clone_gate {gate_name clock_pins} {
 # of its loads until it is not; returns the new buffers.
 proc balance_stations {pass} {
   set added {}
+
+  # Partitions early against the partitions' mean get delay ahead of their
+  # clk pin first, since the stations' targets follow the partitions.
+  set sum 0.0
+  foreach part $::partitions { set sum [expr {$sum + [partition_registers_at $part]}] }
+  set partition_mean [expr {$sum / [llength $::partitions]}]
+  foreach part $::partitions {
+    set pin [get_pins $part/clk]
+    set start [partition_registers_at $part]
+    set buffers [delay_to_target $pin $pin [expr {[get_property $pin arrival_max_rise] + $partition_mean - $start}] $part]
+    lappend added {*}$buffers
+    if {[llength $buffers]} {
+      puts [format "clock balance: pass %d %s at %.1f ps, partitions' mean %.1f ps, %d buffers, now %.1f ps" \
+        $pass $part $start $partition_mean [llength $buffers] [partition_registers_at $part]]
+    }
+  }
+
   dict for {station parts} $::station_parts {
     set target [station_target $station]
     dict for {key group} [station_groups $station] {
       set registers [dict get $group registers]
       set loads [dict get $group loads]
       set start [mean_arrival $registers]
-      set arrival $start
-      set count 0
-      if {$target - $arrival > $::clock_balance_tolerance_ps && [lindex $key 0] eq "gate" &&
+      if {$target - $start > $::clock_balance_tolerance_ps && [lindex $key 0] eq "gate" &&
           [dict exists $::held_behind [lindex $key 1]]} {
         lappend added [clone_gate [lindex $key 1] [dict get $::held_behind [lindex $key 1]]]
       }
-      while {$target - $arrival > $::clock_balance_tolerance_ps && $count < $::clock_balance_chain} {
-        set first [get_cells -of_objects [lindex $loads 0]]
-        lassign [[sta::sta_to_db_inst $first] getLocation] x y
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set existing [lmap cell [get_cells -quiet clock_eco*] {get_full_name $cell}]
-        insert_buffer -buffer_cell [lindex $::clock_balance_cells 0] -load_pins $loads -buffer_name clock_eco \
-          -net_name clock_eco -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        set new [lmap cell [get_cells -quiet clock_eco*] {
-          if {[get_full_name $cell] in $existing} continue
-          get_full_name $cell
-        }]
-        if {[llength $new] != 1} { error "clock balance: no buffer added ahead of $key" }
-        set buffer [get_cells [lindex $new 0]]
-        set best ""
-        foreach master $::clock_balance_cells {
-          replace_cell $buffer $master
-          set miss [expr {abs($target - [mean_arrival $registers])}]
-          if {$best eq "" || $miss < $best_miss} {
-            set best $master
-            set best_miss $miss
-          }
-        }
-        replace_cell $buffer $best
-        set arrival [mean_arrival $registers]
-        lappend added [lindex $new 0]
-        incr count
-      }
+      set buffers [delay_to_target $loads $registers $target $key]
+      lappend added {*}$buffers
       puts [format "clock balance: pass %d %s %s at %.1f ps, target %.1f ps, %d buffers, now %.1f ps" \
-        $pass $station $key $start $target $count $arrival]
+        $pass $station $key $start $target [llength $buffers] [mean_arrival $registers]]
     }
+  }
+
+  # The gate copy drives its registers without the buffers of the original
+  # gate's branch, so they come early. Sign-off holds port registers within
+  # 5% of the period of their mean, and the boundary limit wants them at
+  # their station's target, which lies later. They are delayed towards the
+  # target, but no further than half that window past the mean.
+  set held_nets {}
+  foreach name $::clock_balance_held {
+    set pin [sta::db_to_sta_pin [[[ord::get_db_block] findInst $name] findITerm CLK]]
+    dict lappend held_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $held_nets {
+    set clock [clock_names [lindex $pins 0]]
+    if {[llength $clock] != 1 || ![dict exists $::port_register_clocks $clock]} {
+      error "clock balance: no port register on clock $clock"
+    }
+    set port_mean [mean_arrival [dict get $::port_register_clocks $clock]]
+    set limit [expr {$port_mean + $::held_window_share * 0.05 * [get_property [get_clocks $clock] period]}]
+    set target $port_mean
+    if {[regexp {^(.+)\.[^.]+$} [get_full_name [get_cells -of_objects [lindex $pins 0]]] -> station] &&
+        [dict exists $::station_parts $station]} {
+      set target [expr {min($limit, max($port_mean, [station_target $station]))}]
+    }
+    set start [mean_arrival $pins]
+    set buffers [delay_to_target $pins $pins $target "held $net"]
+    lappend added {*}$buffers
+    puts [format "clock balance: pass %d held %s at %.1f ps, port registers' mean %.1f ps, target %.1f ps, %d buffers, now %.1f ps" \
+      $pass $net $start $port_mean $target [llength $buffers] [mean_arrival $pins]]
+  }
+  return $added
+}
+
+# Buffers ahead of the loads, one at a time, each of the size that lands
+# the registers' mean nearest the target, while they are early by more than
+# the tolerance; returns the new buffers.
+proc delay_to_target {loads registers target key} {
+  set added {}
+  while {$target - [mean_arrival $registers] > $::clock_balance_tolerance_ps &&
+         [llength $added] < $::clock_balance_chain} {
+    set first [sta::sta_to_db_pin [lindex $loads 0]]
+    if {[[[$first getInst] getMaster] getName] eq $::partition_master} {
+      set box [$first getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [[$first getInst] getLocation] x y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set existing [lmap cell [get_cells -quiet clock_eco*] {get_full_name $cell}]
+    insert_buffer -buffer_cell [lindex $::clock_balance_cells 0] -load_pins $loads -buffer_name clock_eco \
+      -net_name clock_eco -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set new [lmap cell [get_cells -quiet clock_eco*] {
+      if {[get_full_name $cell] in $existing} continue
+      get_full_name $cell
+    }]
+    if {[llength $new] != 1} { error "clock balance: no buffer added ahead of $key" }
+    set buffer [get_cells [lindex $new 0]]
+    set best ""
+    foreach master $::clock_balance_cells {
+      replace_cell $buffer $master
+      set miss [expr {abs($target - [mean_arrival $registers])}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $master
+        set best_miss $miss
+      }
+    }
+    replace_cell $buffer $best
+    lappend added [lindex $new 0]
   }
   return $added
 }
