@@ -168,7 +168,10 @@ RELEASE of that bank that will issue without help from the I/O channel
 never behind an earlier transfer that will return the same bank. A
 started transfer therefore holds the R or W channel only for a RELEASE
 that needs no I/O progress, and a later transfer on the other bank may
-start first. Either queue entry is freed when its transfer has finished. Beat ``k`` of a transfer goes to partition ``k mod 8`` and bank row
+start first. A transfer makes no bank access, and so returns no bank,
+before it has started, which keeps its bank reads and W data in the order
+of the write addresses. Either queue entry is freed when its transfer has
+finished. Beat ``k`` of a transfer goes to partition ``k mod 8`` and bank row
 ``first_row + k div 8``. Reads use INCR bursts of at most 16 beats that
 never cross 4 KB, with up to 16 bursts and 128 beats outstanding. The next
 transfer's first address follows the current one's last, on either bank,
@@ -422,20 +425,21 @@ bus ports, and with the neighbor partitions. The tree stage can judge that
 only on estimated wires, and the routed tree departs from them by up to
 35 ps either way, since the estimate misjudges the long trunk nets. The
 routed top's ECO stage (``flow/simd_array/eco.tcl``) therefore levels the
-stations and nodes again on the extracted tree: each gets delay buffers
-ahead of its clock gates and its ungated registers until it stands at the
-middle of the partitions that it serves. Only delay is added, and the
-stations' launching paths into the hub have hundreds of picoseconds of
-setup to spare. A register on one of the top's port paths keeps its clock,
-since sign-off holds those within 5% of the period of their mean; where it
-sits behind a station's gate, it gets a copy of that gate on the undelayed
-branch. On the 1 GHz top one register is so held, the first flop of scan
-chain 64 in reduction node 3, which stands about 110 ps before the
-partitions whose reduction data it captures. That register is outside
-the boundary limit below, on its setup side, which sign-off's setup check
-covers instead (+43.8 ps at SS on its worst path, from ``u_part7``, in the
-run of release 1.3.1); the project's boundary check reads only the
-registers that the partitions' valid ports reach and does not see it.
+clock again on the extracted tree. A partition that stands more than 10 ps
+before the partitions' mean gets delay buffers ahead of its clock pin.
+Each station and node then gets delay buffers ahead of its clock gates and
+its ungated registers until it stands at the middle of the partitions that
+it serves. Only delay is added, and the stations' launching paths into the
+hub have hundreds of picoseconds of setup to spare. A register on one of
+the top's port paths is held near the mean of the port registers, since
+sign-off holds those within 5% of the period of their mean, and that mean
+lies about 40 ps before the partitions. Where such a register sits behind
+a station's gate that is delayed, it gets a copy of that gate and is
+delayed towards its station's target, but no further than half of that
+window past the mean. On each top one register is so held, a flop of
+reduction node 3, the first flop of scan chain 64. The project's boundary
+check reads only the registers that the partitions' valid ports reach and
+does not see it (``signoff/pending``).
 
 Boundary skew is the clock arrival at the capturing registers less that at
 the launching registers, on a path across a partition's edge, at the slow

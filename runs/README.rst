@@ -766,3 +766,48 @@ partitions' or the taps'.
      - none after routing
      - router 0
      - 4,507.4
+   * - ``2026-12-23-release-1.3.2`` (new top, release 1.3.1's ECO; sign-off clocks FAIL)
+     - ``simd_array`` 900 MHz
+     - routed ECO (``port_skew`` 58.97 ps against 55.55 ps on node 3's scan chain 64 flop; the rest passed)
+     - +43.1 (routed, extracted)
+     - 0
+     - +6.5
+     - none after routing
+     - router 0
+     - 4,289.2
+   * - ``2026-12-23-release-1.3.2`` (new top, release 1.3.1's ECO; SIGNOFF PASS 30, project boundary check FAIL)
+     - ``simd_array`` 1 GHz
+     - routed ECO (sign-off: setup +56.0 ps, hold +7.9 ps; boundary -37.1 ps against 29.1 ps at ``u_part2``)
+     - +37.9 (routed, extracted)
+     - 0
+     - +9.3
+     - none after routing
+     - router 0
+     - 4,298.5
+   * - ``2026-12-23-release-1.3.2`` (held register delayed to the port registers' mean; SIGNOFF PASS 30, superseded)
+     - ``simd_array`` 900 MHz
+     - routed ECO (sign-off: setup +59.1 ps, hold +6.2 ps)
+     - +43.2 (routed, extracted)
+     - 0
+     - +6.5
+     - none after routing
+     - router 0
+     - 4,289.3
+   * - ``2026-12-23-release-1.3.2`` (partitions levelled, held register towards its station; signed off, SIGNOFF PASS 30)
+     - ``simd_array`` 900 MHz
+     - routed ECO (sign-off: setup +57.4 ps, hold +6.5 ps)
+     - +47.9 (routed, extracted)
+     - 0
+     - +6.8
+     - none after routing
+     - router 0
+     - 4,290.3
+   * - ``2026-12-23-release-1.3.2`` (partitions levelled, held register towards its station; signed off, SIGNOFF PASS 30)
+     - ``simd_array`` 1 GHz
+     - routed ECO (sign-off: setup +37.9 ps, hold +8.2 ps)
+     - +19.8 (routed, extracted)
+     - 0
+     - +9.3
+     - none after routing
+     - router 0
+     - 4,299.4

@@ -44,19 +44,19 @@ simd_array,bench_handover_cycles,1
 simd_array,bench_op_to_result_cycles,15
 simd_array,bench_workload_from_ns,1838.7
 simd_array,bench_workload_to_ns,21041.2
-simd_array,cell_area_um2,4388.2
+simd_array,cell_area_um2,4290.33
 simd_array,core_area_um2,128113
 simd_array,die_area_um2,128113
 simd_array,excepted_endpoints,576
 simd_array,exceptions,8
-simd_array,hold_slack_ns,0.009684
+simd_array,hold_slack_ns,0.006458
 simd_array,max_delays_ns,1.111
 simd_array,period_ns,1.111
-simd_array,power_mw,259.317
-simd_array,setup_slack_ns,0.058772
-simd_array,synth_cells,16784
-simd_array,timed_endpoints,28338
-simd_array,wire_length_um,628205
+simd_array,power_mw,259.051
+simd_array,setup_slack_ns,0.057408
+simd_array,synth_cells,16426
+simd_array,timed_endpoints,28348
+simd_array,wire_length_um,625289
 simd_array-eco,bench_beats_per_cycle,1
 simd_array-eco,bench_cycles,23466
 simd_array-eco,bench_fma_per_cycle,16
@@ -104,19 +104,19 @@ simd_array_1ghz,bench_handover_cycles,1
 simd_array_1ghz,bench_op_to_result_cycles,15
 simd_array_1ghz,bench_workload_from_ns,1687
 simd_array_1ghz,bench_workload_to_ns,18971
-simd_array_1ghz,cell_area_um2,4507.36
+simd_array_1ghz,cell_area_um2,4299.35
 simd_array_1ghz,core_area_um2,128113
 simd_array_1ghz,die_area_um2,128113
 simd_array_1ghz,excepted_endpoints,576
 simd_array_1ghz,exceptions,8
-simd_array_1ghz,hold_slack_ns,0.01002
+simd_array_1ghz,hold_slack_ns,0.008209
 simd_array_1ghz,max_delays_ns,1
 simd_array_1ghz,period_ns,1
-simd_array_1ghz,power_mw,285.909
-simd_array_1ghz,setup_slack_ns,0.009774
-simd_array_1ghz,synth_cells,16805
-simd_array_1ghz,timed_endpoints,28340
-simd_array_1ghz,wire_length_um,638422
+simd_array_1ghz,power_mw,285.825
+simd_array_1ghz,setup_slack_ns,0.037904
+simd_array_1ghz,synth_cells,16362
+simd_array_1ghz,timed_endpoints,28348
+simd_array_1ghz,wire_length_um,615192
 simd_array_1ghz_metal,bench_beats_per_cycle,1
 simd_array_1ghz_metal,bench_cycles,23506
 simd_array_1ghz_metal,bench_fma_per_cycle,16
