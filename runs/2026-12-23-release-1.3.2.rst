@@ -173,3 +173,24 @@ both levels' abstracts checked, and the top's Liberty arcs within 5 ps of
 flat timing (84 slacks, largest difference 0.44 ps and 0.94 ps). The
 integration notes' tables, the pin map and the bus plan were written again
 from the 900 MHz top (``make doc-tables BUILD_COMMIT=deeaaa5``).
+
+The drc check drew 265 of each top's 1,325 windows a draw. Its default
+draw and ``--only drc --seed 1`` found no marker in a judged rule at
+either top, and together reached 349 and 346 of the 1,039 windows that
+overlap the outline (33.6% and 33.3%; ``runs/drc_windows/simd_array_900_r132.txt``
+and ``simd_array_1ghz_r132.txt``, ``signoff/pending``).
+
+``.ci/run`` passed on a clean clone of ``e773dfa`` with an empty ``HOME``
+in 952 s.
+
+Not run
+-------
+
+* ``make signoff`` from a clean clone and ``--release`` runs; the levels
+  were signed off one at a time in the working build, the two tops side by
+  side.
+* More drc draws of the new tops; the windows that no draw reached are
+  listed.
+* The mutant draws of seeds 2 and 3 on the final patched copy.
+* The boundary skew of the held register on each top is read only by the
+  ECO stage's timer; the project's check does not measure it.
