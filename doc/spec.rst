@@ -714,14 +714,12 @@ all stations and nodes, within 15 ps. The grade's tree holds each partition
 to the middle of the arrivals at the stations and nodes on its own ports
 instead (``partition_balance_reference own`` in
 ``flow/1ghz/simd_array/settings.tcl``), since with the median ``u_part2``
-stood 34.6 ps before one of its own stations at placement. Routed, the
-tree still left reduction node 1 70 ps before ``u_part2`` and the west
-stations 45 to 55 ps before their partitions, which no partition position
-could mend (node 1 and the east stations stood 68.6 ps apart, against
-twice the limit): the ECO stage's balance described under "Scan and clock
-gating" brings them level. ``make GRADE=1ghz port-skew`` reads -24.7 ps
-on station paths and 20.7 ps on neighbor hops on the top of release 1.3.1
-(``runs/2026-12-23-release-1.3.1.rst``).
+stood 34.6 ps before one of its own stations at placement. The routed
+tree departs from either estimate, and the ECO stage's balance described
+under "Scan and clock gating" levels partitions, stations and nodes again
+on the extracted tree. ``make GRADE=1ghz port-skew`` reads 16.9 ps on
+station paths and 16.2 ps on neighbor hops on the top of release 1.3.2
+(``runs/2026-12-23-release-1.3.2.rst``).
 
 Scan enable between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
