@@ -175,9 +175,9 @@ integration notes' tables, the pin map and the bus plan were written again
 from the 900 MHz top (``make doc-tables BUILD_COMMIT=deeaaa5``).
 
 The drc check drew 265 of each top's 1,325 windows a draw. Its default
-draw and ``--only drc --seed`` 1 and 2 found no marker in a judged rule at
-either top, and together reached 437 and 425 of the 1,039 windows that
-overlap the outline (42.1% and 40.9%; ``runs/drc_windows/simd_array_900_r132.txt``
+draw and ``--only drc --seed`` 1, 2 and 3 found no marker in a judged rule
+at either top, and together reached 509 and 495 of the 1,039 windows that
+overlap the outline (49.0% and 47.6%; ``runs/drc_windows/simd_array_900_r132.txt``
 and ``simd_array_1ghz_r132.txt``, ``signoff/pending``).
 
 ``.ci/run`` passed on a clean clone of ``e773dfa`` with an empty ``HOME``
