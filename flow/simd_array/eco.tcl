@@ -2,9 +2,10 @@
 #   1. the stations and reduction nodes on the partitions' bus ports are
 #      clocked level with the partitions that they serve (delay buffers
 #      ahead of their clock gates and registers), routed and extracted again;
+#      partitions early against the partitions' mean are delayed first;
 #      registers on port paths behind a delayed gate move to a copy of it
-#      and are clocked at the mean of the port registers; partitions early
-#      against the partitions' mean are delayed first;
+#      and are delayed towards their station, no further than half of
+#      sign-off's port window past the port registers' mean;
 #   2. every driver whose net breaks the slew limit, less a margin, is sized
 #      up in place;
 #   3. paths under the setup margin are sized in place;
@@ -92,8 +93,8 @@ read_spef $spef
 # that it serves (clock pin arrival plus the view's insertion delay), which
 # is what the boundary skew measures. Only delay is added, ahead of a
 # partition's clk pin, of a clock gate of a station (all registers behind
-# it) or of a station's own registers on a leaf net, one buffer at a time, each of
-# the size that lands nearest the target. The station's launching paths
+# it) or of a station's own registers on a leaf net, one buffer at a time,
+# each of the size that lands nearest the target. The station's launching paths
 # into the hub have hundreds of ps of setup to spare, and the later capture
 # gains setup on the partitions' outputs; hold is repaired further down. The
 # buffers are routed and extracted at once and the balance read again, up to
