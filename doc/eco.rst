@@ -8,9 +8,10 @@ and the crossing"). The change is a patch to the top's RTL, testbench and
 tests. The partition ``lane_pair`` is not touched.
 
 Since release 1.3 the patch is built into a new layout of the top at both
-grades. ``flow/source.mk`` applies it, and then ``eco/queue_and_reset.patch``
-and ``eco/transfer_start.patch``, to a copy of the locked RTL, testbench and tests in ``build/source/src``,
-from which both grades' tops are synthesized. The ECO stage that copied the
+grades. ``flow/source.mk`` applies it, and then
+``eco/queue_and_reset.patch`` and ``eco/transfer_start.patch``, to a copy
+of the locked RTL, testbench and tests in ``build/source/src``, from which
+both grades' tops are synthesized. The ECO stage that copied the
 change into release 1.0.3's routed top stays in the tree, but neither the
 Makefile nor CI runs it. It runs at commit ``8aaa751``, as the section "ECO
 flow" describes.

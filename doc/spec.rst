@@ -436,10 +436,10 @@ sign-off holds those within 5% of the period of their mean, and that mean
 lies about 40 ps before the partitions. Where such a register sits behind
 a station's gate that is delayed, it gets a copy of that gate and is
 delayed towards its station's target, but no further than half of that
-window past the mean. On each top one register is so held, a flop of
-reduction node 3, the first flop of scan chain 64. The project's boundary
-check reads only the registers that the partitions' valid ports reach and
-does not see it (``signoff/pending``).
+window past the mean. On each top one register is so held, the first
+flop of scan chain 64 in reduction node 3. The project's boundary check
+reads only the registers that the partitions' valid ports reach and does
+not see it (``signoff/pending``).
 
 Boundary skew is the clock arrival at the capturing registers less that at
 the launching registers, on a path across a partition's edge, at the slow
