@@ -181,7 +181,8 @@ overlap the outline (49.0% and 47.6%; ``runs/drc_windows/simd_array_900_r132.txt
 and ``simd_array_1ghz_r132.txt``, ``signoff/pending``).
 
 ``.ci/run`` passed on a clean clone of ``e773dfa`` with an empty ``HOME``
-in 952 s.
+in 952 s, and again on ``284901b``, after a comment-only change to the ECO
+script (same DEF and GDS of both tops), in 973 s.
 
 Not run
 -------
