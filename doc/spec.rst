@@ -622,9 +622,9 @@ same shift constraints for it.
 
 A hop of the buses is a register-to-register path, so it loses 111 ps
 against its 900 MHz slack if the layouts stay. The table gives the top's
-share of each hop class and the tightest hop of the class in the bus plan
-(``doc/bus_plan.rst``, on the final top of ``a89b409`` and its sign-off
-parasitics), with that slack less 111 ps.
+share of each hop class and the tightest hop of the class on release
+1.1's routed top (``a89b409``) and its sign-off parasitics, with that slack
+less 111 ps.
 
 .. list-table::
    :header-rows: 1
